@@ -1,0 +1,52 @@
+// Models of the kit cells that the wrappers name, for the project's own simulations
+
+module ICGx1_ASAP7_75t_L (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latched;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
+
+module DFFHQNx1_ASAP7_75t_L (
+  input  logic CLK,
+  input  logic D,
+  output logic QN
+);
+
+  always_ff @(posedge CLK) begin
+    QN <= ~D;
+  end
+
+endmodule
+
+module DFFASRHQNx1_ASAP7_75t_L (
+  input  logic CLK,
+  input  logic D,
+  input  logic RESETN,
+  input  logic SETN,
+  output logic QN
+);
+
+  always_ff @(posedge CLK or negedge RESETN or negedge SETN) begin
+    if (!RESETN) begin
+      QN <= 1'b1;
+    end else if (!SETN) begin
+      QN <= 1'b0;
+    end else begin
+      QN <= ~D;
+    end
+  end
+
+endmodule
