@@ -1,0 +1,147 @@
+==========================
+Tailwind-RVE design review
+==========================
+
+Before design work the plan was reviewed against the requirements by readers
+who had no part in it and were given only the requirements and the plan. They
+worked concrete cases through it and reported only faults they could show.
+The plan carries every fix below. The last column names the test or run that
+is to cover each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 9 33 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R1
+     - Put stream ready five cycles in six, source 8 bytes off a line. The
+       writer kept losing its bank to the reader, 0.78 lines per cycle
+       (23.5 GB/s) against 25 GB/s.
+     - serious
+     - Reader priority. The writer holds one line per bank and writes
+       whichever bank the reader leaves free.
+     - ``+test=workload``, unaligned phase at port rate, no put bubble
+   * - R2
+     - With an odd chunk-ready latency every chunk start cost a bubble,
+       2,175 cycles for 64 KB. The start of ``drain_cycles`` was undefined.
+     - serious
+     - Put ``k`` starts when chunks ``k`` and ``k + 1`` are ready or ``k`` is
+       last. ``drain_cycles`` runs from first to last put beat, with
+       ``drain_start_cycles`` beside it.
+     - ``+test=workload``, goal ``bench_drain_cycles`` at most 2,048
+   * - R3
+     - Source at 0x1010. Each chunk spans 17 beats, so 64 KB needs at least
+       2,176 cycles.
+     - serious
+     - None in the structure. A cross-chunk merge needs 64 x 256 flops of
+       residue, because bursts return in any order and the macros have no
+       byte mask. The unaligned rate is stated as 16/17 and
+       ``drain_cycles`` is measured on an aligned source.
+     - ``+test=workload``, aligned figure and unaligned phase
+   * - R4
+     - Host reset alone with the B crossing at pointer 3. The cleared host
+       half looks like a new OKAY, and a chunk that never reached memory is
+       acknowledged.
+     - serious
+     - No half of a crossing is cleared alone. The resetting side freezes
+       and reports, the far side stops and answers, then both clear.
+     - ``+test=host_reset``, ``+test=core_reset`` (both parities)
+   * - R5
+     - Core reset after an odd number of ring transfers. The core sees a
+       toggle edge and repeats the last write.
+     - serious
+     - Each side loads its toggles from the far side's synchronized level on
+       leaving reset. The core ignores the handshake while the ring is in
+       reset.
+     - ``+test=core_reset`` and ``+test=ring_reset``, both parities, ring
+       access in the first cycle after reset
+   * - R6
+     - Host reset at line rate strands about 24 filling slots and their
+       staging chunks. A read error strands the rest of its message.
+     - serious
+     - Abort event per slot on a read error and a walk of all 64 slots after
+       a host reset. The put builder discards the rest of the message. Lost
+       receive chunks are acknowledged with an error.
+     - ``+test=host_reset`` followed by full-rate traffic,
+       ``+test=errors``, chunk protocol model
+   * - R7
+     - After a core reset, a late acknowledgment for the old use of slot 0
+       subtracts 512 from the new chunk's credit. A duplicate can free a
+       slot twice.
+     - serious
+     - Generation bit per slot in the header and the acknowledgment. Busy
+       vector in flops, cleared by core reset. Mismatches are dropped and
+       counted.
+     - ``+test=ack_order``, ``+test=core_reset``, chunk protocol model
+   * - R8
+     - Four 16.72 um macros with a 10 um channel each need 106.9 um per
+       buffer against 95 um and 85 um columns.
+     - serious
+     - Mirrored pairs share one 12 um channel, 91 um per buffer.
+     - Floorplan run and picture, floorplan check script
+   * - R9
+     - 43,000 cells at ``WINDOW = 16`` and 500 a step needs ``WINDOW = 30``
+       to reach 50,000.
+     - serious
+     - Estimate redone, 49,500 at 16 and 600 a step. The first synthesis
+       sets ``WINDOW``, the planned size is corrected if 8 to 24 cannot
+       reach it, and the outline follows the synthesized area.
+     - First synthesis record in ``runs/``
+   * - R10
+     - Receive buffer at 0x2_0000_0FE0. A 16-beat write crosses a 4 KB page.
+     - moderate
+     - Writes split at the page, chunk acknowledged after both responses.
+     - ``+test=page_cross`` with its AXI checker
+   * - R11
+     - A peer answering 730 ns after the last beat holds chunk 64 for about
+       80 cycles, and the drain grows to about 2,130.
+     - moderate
+     - The interface states the supported round trip (about 600 cycles at
+       engine rate, 700 at port rate), and the testbench's peer stays
+       within it.
+     - ``+test=workload``
+   * - R12
+     - An insertion target of 280 ps at TT exceeds 350 ps at SS for any
+       SS to TT ratio above 1.19 with derate.
+     - moderate
+     - Insertion and skew judged at every corner, and the common target
+       keeps SS under 350 ps.
+     - Skew and insertion script at every corner
+   * - R13
+     - RX staging in R0. Its write bus climbs 70 um past the read pins and
+       its read bus 80 um past the write pins in the same channels.
+     - moderate
+     - RX macros in MX and R180.
+     - Floorplan check, macro orientation
+   * - R14
+     - AW and B pins at x = 0 to 70, 340 um from the write engine, over
+       twice the 150 um stage limit.
+     - moderate
+     - W, AW and B pins together at the east end of the north edge. AR
+       stays west.
+     - Floorplan check, pin sides and order, and placed timing
+   * - R15
+     - Registers gated by the ring write strobe never see the synchronous
+       reset, and window entries keep their valid bits across a core reset.
+     - moderate
+     - ``rve_clock_gate`` ORs the domain's reset into the enable.
+     - Four-state reset simulation, ``+test=core_reset``
+   * - R16
+     - ``set_false_path -hold`` on Gray pointers and the configuration bus is
+       a false path, which the requirements forbid.
+     - moderate
+     - ``set_min_delay 0 -ignore_clock_latency`` beside each
+       ``set_max_delay 0.8``.
+     - Sign-off exception and timing checks in both modes
+   * - R17
+     - After a core reset the SRAM message table still holds message 17, and
+       the peer's next put for it is written to the old buffer and
+       completed.
+     - moderate
+     - A 256-bit valid vector in flops, cleared by core reset. Puts for
+       invalid messages are acknowledged with an error and dropped.
+     - ``+test=core_reset`` with receive traffic
