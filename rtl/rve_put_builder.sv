@@ -1,0 +1,608 @@
+// The put builder sends ready chunks from TX staging as puts on the net_tx_ stream, one line per cycle. Each
+// window entry keeps a list of its message's slots in allocation order, and the builder picks round robin among
+// messages whose head chunk may go, which needs the head and the chunk after it ready unless the head is last.
+// Staging is read two cycles ahead of the output register, and a two-beat skid takes the beats still in flight
+// when net_tx_ready falls. An abort empties the message's list and marks its other slots, which are then
+// discarded as they become ready.
+module rve_put_builder #(
+  parameter int WINDOW = 16
+) (
+  input  logic         core_clk,
+  input  logic         core_reset,
+  input  logic         scan_en,
+
+  // slot events
+  input  logic         alloc_valid,
+  input  logic [5:0]   alloc_slot,
+  input  logic         alloc_gen,
+  input  logic [4:0]   alloc_entry,
+  input  logic [7:0]   alloc_peer_msg,
+  input  logic [15:0]  alloc_chunk,
+  input  logic         alloc_last,
+  input  logic         ready_valid,
+  input  logic [5:0]   ready_slot,
+  input  logic         abort_valid,
+  input  logic [5:0]   abort_slot,
+  output logic         sent_valid,
+  output logic [5:0]   sent_slot,
+  output logic         discard_valid,
+  output logic [5:0]   discard_slot,
+
+  // staging
+  output logic         stage_read_enable,
+  output logic [8:0]   stage_read_line,
+  input  logic [255:0] stage_read_data,
+  output logic [5:0]   slot_info_slot,
+  input  logic [4:0]   slot_info_stage,
+  input  logic [9:0]   slot_info_bytes,
+
+  // put stream
+  output logic         net_tx_valid,
+  input  logic         net_tx_ready,
+  output logic [255:0] net_tx_data,
+  output logic [63:0]  net_tx_hdr,
+  output logic         net_tx_sop,
+  output logic         net_tx_eop
+);
+
+  localparam int EntryBits = $clog2(WINDOW);
+
+  // slot records
+  logic [63:0] slot_ready;
+  logic [63:0] slot_member;
+  logic [63:0] slot_doomed;
+  logic [63:0] slot_gen;
+  logic [63:0] slot_last;
+  logic [4:0]  slot_entry [64];
+  logic [5:0]  slot_next  [64];
+
+  logic [WINDOW-1:0] entry_nonempty;
+  logic [WINDOW-1:0] entry_aborted_next;
+  logic [5:0]        entry_tail [WINDOW];
+  logic              append_valid;
+  logic [5:0]        append_tail;
+  logic              alloc_doomed;
+  logic [4:0]        abort_entry;
+
+  logic                 apply_valid;
+  logic [EntryBits-1:0] apply_entry;
+  logic [5:0]           apply_head;
+  logic                 discard_take;
+  logic [5:0]           discard_pick;
+
+  assign append_valid = alloc_valid && entry_nonempty[alloc_entry[EntryBits-1:0]];
+  assign append_tail  = entry_tail[alloc_entry[EntryBits-1:0]];
+  assign alloc_doomed = entry_aborted_next[alloc_entry[EntryBits-1:0]];
+  assign abort_entry  = slot_entry[abort_slot];
+
+  // A slot stays a member of its message until it is picked for a put, discarded or aborted. The chunk-state
+  // engine frees an aborted slot at once and may reuse it, so the list of an aborted message is dropped instead
+  // of walked.
+  always_ff @(posedge core_clk) begin
+    for (int slot = 0; slot < 64; slot++) begin
+      if (core_reset) begin
+        slot_ready[slot]  <= 1'b0;
+        slot_member[slot] <= 1'b0;
+        slot_doomed[slot] <= 1'b0;
+      end else if (alloc_valid && alloc_slot == 6'(slot)) begin
+        slot_ready[slot]  <= 1'b0;
+        slot_member[slot] <= 1'b1;
+        slot_doomed[slot] <= alloc_doomed;
+      end else begin
+        slot_ready[slot] <= slot_ready[slot] || (ready_valid && ready_slot == 6'(slot));
+        if ((apply_valid && apply_head == 6'(slot)) || (discard_take && discard_pick == 6'(slot))
+            || (abort_valid && abort_slot == 6'(slot))) begin
+          slot_member[slot] <= 1'b0;
+          slot_doomed[slot] <= 1'b0;
+        end else if (abort_valid && slot_member[slot] && slot_entry[slot] == abort_entry) begin
+          slot_doomed[slot] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int slot = 0; slot < 64; slot++) begin
+      if (alloc_valid && alloc_slot == 6'(slot)) begin
+        slot_gen[slot]   <= alloc_gen;
+        slot_last[slot]  <= alloc_last;
+        slot_entry[slot] <= alloc_entry;
+      end
+      if (append_valid && append_tail == 6'(slot)) begin
+        slot_next[slot] <= alloc_slot;
+      end
+    end
+  end
+
+  // pop of the picked entry
+  logic [5:0]        entry_head   [WINDOW];
+  logic [5:0]        entry_second [WINDOW];
+  logic [7:0]        entry_peer   [WINDOW];
+  logic [15:0]       entry_chunk  [WINDOW];
+  logic [WINDOW-1:0] entry_head_last;
+  logic [WINDOW-1:0] entry_aborted;
+
+  logic [5:0] apply_second;
+  logic [5:0] second_next;
+  logic       second_next_ready;
+  logic       second_last;
+  logic       second_is_tail;
+
+  assign apply_head        = entry_head[apply_entry];
+  assign apply_second      = entry_second[apply_entry];
+  assign second_next       = slot_next[apply_second];
+  assign second_next_ready = slot_ready[second_next] || (ready_valid && ready_slot == second_next);
+  assign second_last       = slot_last[apply_second];
+  assign second_is_tail    = apply_second == entry_tail[apply_entry];
+
+  // entry lists and eligibility
+  logic [WINDOW-1:0] want_send;
+  logic              send_room;
+
+  for (genvar entry = 0; entry < WINDOW; entry++) begin : g_entry
+    logic        popping;
+    logic        allocating;
+    logic        restart;
+    logic        abort_hit;
+    logic        appending;
+    logic        nonempty;
+    logic        has_second;
+    logic        head_ready;
+    logic        head_last;
+    logic        second_ready;
+    logic        aborted;
+    logic        aborted_next;
+    logic [5:0]  head;
+    logic [5:0]  second;
+    logic [5:0]  tail;
+    logic [7:0]  peer;
+    logic [15:0] chunk;
+    logic        record_clk;
+
+    logic        next_nonempty;
+    logic        next_has_second;
+    logic        next_head_ready;
+    logic        next_head_last;
+    logic        next_second_ready;
+    logic [5:0]  next_head;
+    logic [5:0]  next_second;
+
+    assign popping      = apply_valid && apply_entry == EntryBits'(entry);
+    assign allocating   = alloc_valid && alloc_entry == 5'(entry);
+    assign restart      = allocating && alloc_chunk == 16'd0;
+    assign abort_hit    = abort_valid && abort_entry == 5'(entry);
+    assign aborted_next = !restart && (aborted || abort_hit);
+    assign appending    = allocating && !aborted_next;
+
+    always_comb begin
+      next_nonempty     = nonempty;
+      next_has_second   = has_second;
+      next_head         = head;
+      next_second       = second;
+      next_head_ready   = head_ready || (nonempty && ready_valid && ready_slot == head);
+      next_head_last    = head_last;
+      next_second_ready = second_ready || (has_second && ready_valid && ready_slot == second);
+
+      if (aborted_next) begin
+        next_nonempty   = 1'b0;
+        next_has_second = 1'b0;
+      end else if (popping && has_second) begin
+        next_head       = second;
+        next_head_ready = second_ready || (ready_valid && ready_slot == second);
+        next_head_last  = second_last;
+        if (!second_is_tail) begin
+          next_second       = second_next;
+          next_second_ready = second_next_ready;
+        end else begin
+          next_has_second   = appending;
+          next_second       = alloc_slot;
+          next_second_ready = 1'b0;
+        end
+      end else if (popping || (appending && !nonempty)) begin
+        next_nonempty   = appending;
+        next_head       = alloc_slot;
+        next_head_ready = 1'b0;
+        next_head_last  = alloc_last;
+      end else if (appending && !has_second) begin
+        next_has_second   = 1'b1;
+        next_second       = alloc_slot;
+        next_second_ready = 1'b0;
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (core_reset) begin
+        nonempty     <= 1'b0;
+        has_second   <= 1'b0;
+        head_ready   <= 1'b0;
+        second_ready <= 1'b0;
+        aborted      <= 1'b0;
+      end else begin
+        nonempty     <= next_nonempty;
+        has_second   <= next_has_second;
+        head_ready   <= next_head_ready;
+        second_ready <= next_second_ready;
+        aborted      <= aborted_next;
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      head      <= next_head;
+      second    <= next_second;
+      head_last <= next_head_last;
+      if (allocating) begin
+        tail <= alloc_slot;
+      end
+    end
+
+    rve_clock_gate u_gate (
+      .clk         (core_clk),
+      .enable      (allocating || popping),
+      .reset       (core_reset),
+      .test_enable (scan_en),
+      .gated_clk   (record_clk)
+    );
+
+    always_ff @(posedge record_clk) begin
+      if (allocating) begin
+        peer <= alloc_peer_msg;
+      end
+      if (allocating && !nonempty) begin
+        chunk <= alloc_chunk;
+      end else if (popping) begin
+        chunk <= chunk + 16'd1;
+      end
+    end
+
+    assign want_send[entry] = nonempty && !aborted && head_ready && !popping && send_room
+                           && (head_last || (has_second && second_ready));
+
+    assign entry_nonempty[entry]     = nonempty;
+    assign entry_aborted_next[entry] = aborted_next;
+    assign entry_head_last[entry]    = head_last;
+    assign entry_aborted[entry]      = aborted;
+    assign entry_head[entry]         = head;
+    assign entry_second[entry]       = second;
+    assign entry_tail[entry]         = tail;
+    assign entry_peer[entry]         = peer;
+    assign entry_chunk[entry]        = chunk;
+  end
+
+  // round robin pick
+  logic [WINDOW-1:0]    above_pointer;
+  logic [WINDOW-1:0]    masked;
+  logic [WINDOW-1:0]    grant;
+  logic [EntryBits-1:0] grant_index;
+  logic [EntryBits-1:0] round_pointer;
+
+  assign above_pointer[0] = 1'b0;
+
+  for (genvar entry = 1; entry < WINDOW; entry++) begin : g_above
+    assign above_pointer[entry] = EntryBits'(entry) > round_pointer;
+  end
+
+  assign masked = want_send & above_pointer;
+  assign grant  = masked != '0 ? masked & (~masked + 1'b1) : want_send & (~want_send + 1'b1);
+
+  always_comb begin
+    grant_index = '0;
+    for (int entry = 0; entry < WINDOW; entry++) begin
+      if (grant[entry]) begin
+        grant_index = grant_index | EntryBits'(entry);
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      apply_valid   <= 1'b0;
+      round_pointer <= '0;
+    end else begin
+      apply_valid <= want_send != '0;
+      if (want_send != '0) begin
+        round_pointer <= grant_index;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    apply_entry <= grant_index;
+  end
+
+  // next put
+  logic                 next_put_clk;
+  logic                 next_put_valid;
+  logic [41:0]          next_put_header;
+  logic [8:0]           next_put_line;
+  logic [4:0]           next_put_beats;
+  logic [EntryBits-1:0] next_put_entry;
+  logic                 next_put_killed;
+  logic                 next_put_take;
+  logic                 next_put_drop;
+
+  assign slot_info_slot = apply_head;
+
+  rve_clock_gate u_next_put_gate (
+    .clk         (core_clk),
+    .enable      (apply_valid),
+    .reset       (core_reset),
+    .test_enable (scan_en),
+    .gated_clk   (next_put_clk)
+  );
+
+  always_ff @(posedge next_put_clk) begin
+    next_put_header <= {slot_info_bytes, entry_head_last[apply_entry], slot_gen[apply_head], apply_head,
+                        entry_chunk[apply_entry], entry_peer[apply_entry]};
+    next_put_line   <= {slot_info_stage, 4'd0};
+    next_put_beats  <= 5'((slot_info_bytes + 10'd31) >> 5);
+    next_put_entry  <= apply_entry;
+  end
+
+  // A put picked before its message was aborted has not started yet, so it is discarded like the rest.
+  logic       discard_hold_valid;
+  logic [5:0] discard_hold_slot;
+  logic [63:0] discard_candidates;
+  logic [63:0] discard_lowest;
+
+  assign next_put_killed    = entry_aborted[next_put_entry];
+  assign next_put_drop      = next_put_valid && next_put_killed && !discard_hold_valid;
+  assign send_room          = !next_put_valid && !apply_valid;
+  assign discard_candidates = slot_doomed & slot_ready;
+  assign discard_lowest     = discard_candidates & (~discard_candidates + 64'd1);
+  assign discard_take       = discard_candidates != '0 && !discard_hold_valid && !next_put_drop;
+
+  always_comb begin
+    discard_pick = '0;
+    for (int slot = 0; slot < 64; slot++) begin
+      if (discard_lowest[slot]) begin
+        discard_pick = discard_pick | 6'(slot);
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      next_put_valid <= 1'b0;
+    end else begin
+      next_put_valid <= apply_valid || (next_put_valid && !next_put_take && !next_put_drop);
+    end
+  end
+
+  // read issue
+  logic         issue;
+  logic         issue_active;
+  logic         issue_first;
+  logic [8:0]   issue_line;
+  logic [4:0]   issue_left;
+  logic [41:0]  issue_header;
+  logic         issue_clk;
+  logic         issue_last_beat;
+  logic [2:0]   occupancy;
+  logic         departs;
+
+  logic         out_valid;
+  logic [299:0] out_beat;
+  logic [1:0]   skid_valid;
+  logic         read_valid;
+  logic         arrive_valid;
+
+  assign departs   = out_valid && net_tx_ready;
+  assign occupancy = 3'(out_valid) + 3'(skid_valid[0]) + 3'(skid_valid[1]) + 3'(read_valid) + 3'(arrive_valid);
+
+  // Every beat read now lands two cycles later, so the read waits until the output register and the skid will
+  // have a place for it even if net_tx_ready stays low from here on.
+  assign issue           = issue_active && (occupancy <= 3'd2 || (occupancy == 3'd3 && departs));
+  assign issue_last_beat = issue_left == 5'd1;
+  assign next_put_take   = next_put_valid && !next_put_killed && (!issue_active || (issue && issue_last_beat));
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      issue_active <= 1'b0;
+    end else if (next_put_take) begin
+      issue_active <= 1'b1;
+    end else if (issue && issue_last_beat) begin
+      issue_active <= 1'b0;
+    end
+  end
+
+  rve_clock_gate u_issue_gate (
+    .clk         (core_clk),
+    .enable      (next_put_take || issue),
+    .reset       (core_reset),
+    .test_enable (scan_en),
+    .gated_clk   (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
+    if (next_put_take) begin
+      issue_line   <= next_put_line;
+      issue_left   <= next_put_beats;
+      issue_first  <= 1'b1;
+      issue_header <= next_put_header;
+    end else begin
+      issue_line  <= issue_line + 9'd1;
+      issue_left  <= issue_left - 5'd1;
+      issue_first <= 1'b0;
+    end
+  end
+
+  // staging read, data one cycle later
+  logic        read_clk;
+  logic        read_sop;
+  logic        read_eop;
+  logic [41:0] read_header;
+  logic        arrive_clk;
+  logic        arrive_sop;
+  logic        arrive_eop;
+  logic [41:0] arrive_header;
+  logic [299:0] arrive_beat;
+
+  rve_clock_gate u_read_gate (
+    .clk         (core_clk),
+    .enable      (issue),
+    .reset       (core_reset),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    stage_read_line <= issue_line;
+    read_sop        <= issue_first;
+    read_eop        <= issue_last_beat;
+    read_header     <= issue_header;
+  end
+
+  rve_clock_gate u_arrive_gate (
+    .clk         (core_clk),
+    .enable      (read_valid),
+    .reset       (core_reset),
+    .test_enable (scan_en),
+    .gated_clk   (arrive_clk)
+  );
+
+  always_ff @(posedge arrive_clk) begin
+    arrive_sop    <= read_sop;
+    arrive_eop    <= read_eop;
+    arrive_header <= read_header;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      read_valid   <= 1'b0;
+      arrive_valid <= 1'b0;
+    end else begin
+      read_valid   <= issue;
+      arrive_valid <= read_valid;
+    end
+  end
+
+  assign stage_read_enable = read_valid;
+  assign arrive_beat       = {arrive_eop, arrive_sop, arrive_header, stage_read_data};
+
+  // skid and output register
+  logic [1:0][299:0] skid_beat;
+  logic              out_load;
+  logic              out_take;
+  logic [1:0]        skid_load;
+  logic              out_clk;
+
+  assign out_load = !out_valid || net_tx_ready;
+  assign out_take = out_load && (skid_valid[0] || arrive_valid);
+
+  always_comb begin
+    skid_load = 2'b00;
+    if (!skid_valid[0]) begin
+      skid_load[0] = !out_load && arrive_valid;
+    end else if (!skid_valid[1]) begin
+      skid_load[0] = out_load && arrive_valid;
+      skid_load[1] = !out_load && arrive_valid;
+    end else begin
+      skid_load[0] = out_load;
+      skid_load[1] = out_load && arrive_valid;
+    end
+  end
+
+  rve_clock_gate u_out_gate (
+    .clk         (core_clk),
+    .enable      (out_take),
+    .reset       (core_reset),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_beat <= skid_valid[0] ? skid_beat[0] : arrive_beat;
+  end
+
+  for (genvar index = 0; index < 2; index++) begin : g_skid
+    logic skid_clk;
+
+    rve_clock_gate u_gate (
+      .clk         (core_clk),
+      .enable      (skid_load[index]),
+      .reset       (core_reset),
+      .test_enable (scan_en),
+      .gated_clk   (skid_clk)
+    );
+
+    if (index == 0) begin : g_first
+      always_ff @(posedge skid_clk) begin
+        skid_beat[index] <= skid_valid[1] ? skid_beat[1] : arrive_beat;
+      end
+    end else begin : g_second
+      always_ff @(posedge skid_clk) begin
+        skid_beat[index] <= arrive_beat;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      out_valid  <= 1'b0;
+      skid_valid <= 2'b00;
+    end else begin
+      if (out_load) begin
+        out_valid <= skid_valid[0] || arrive_valid;
+      end
+      case ({out_load, skid_valid})
+        3'b000:  skid_valid <= {1'b0, arrive_valid};
+        3'b001:  skid_valid <= {arrive_valid, 1'b1};
+        3'b100:  skid_valid <= 2'b00;
+        3'b101:  skid_valid <= {1'b0, arrive_valid};
+        3'b111:  skid_valid <= {arrive_valid, 1'b1};
+        default: skid_valid <= skid_valid;
+      endcase
+    end
+  end
+
+  assign net_tx_valid = out_valid;
+  assign net_tx_data  = out_beat[255:0];
+  assign net_tx_hdr   = {22'd0, out_beat[297:256]};
+  assign net_tx_sop   = out_beat[298];
+  assign net_tx_eop   = out_beat[299];
+
+  // sent and discard events, never in one cycle
+  logic sent_fire;
+  logic discard_fire;
+
+  assign sent_fire    = departs && net_tx_eop;
+  assign discard_fire = discard_hold_valid && !sent_fire;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      discard_hold_valid <= 1'b0;
+    end else if (discard_take || next_put_drop) begin
+      discard_hold_valid <= 1'b1;
+    end else if (discard_fire) begin
+      discard_hold_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (next_put_drop) begin
+      discard_hold_slot <= next_put_header[29:24];
+    end else if (discard_take) begin
+      discard_hold_slot <= discard_pick;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      sent_valid    <= 1'b0;
+      discard_valid <= 1'b0;
+    end else begin
+      sent_valid    <= sent_fire;
+      discard_valid <= discard_fire;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (sent_fire) begin
+      sent_slot <= out_beat[285:280];
+    end
+    if (discard_fire) begin
+      discard_slot <= discard_hold_slot;
+    end
+  end
+
+endmodule
