@@ -5,8 +5,9 @@ Tailwind-RVE design review
 Before design work the plan was reviewed against the requirements by readers
 who had no part in it and were given only the requirements and the plan. They
 worked concrete cases through it and reported only faults they could show.
-The plan carries every fix below. The last column names the test or run that
-is to cover each finding.
+The plan carries every fix below, as later refined by the model checking
+(the plan, section Model checking). The last column names the test or run
+that is to cover each finding. No testbench run has been made yet.
 
 .. list-table::
    :header-rows: 1
@@ -48,7 +49,8 @@ is to cover each finding.
        acknowledged.
      - serious
      - No half of a crossing is cleared alone. The resetting side freezes
-       and reports, the far side stops and answers, then both clear.
+       and reports, the far side stops and answers, then both clear in the
+       CLEAR and WAIT phases of the reset handshake.
      - ``+test=host_reset``, ``+test=core_reset`` (both parities)
    * - R5
      - Core reset after an odd number of ring transfers. The core sees a
@@ -63,20 +65,27 @@ is to cover each finding.
      - Host reset at line rate strands about 24 filling slots and their
        staging chunks. A read error strands the rest of its message.
      - serious
-     - Abort event per slot on a read error and a walk of all 64 slots after
-       a host reset. The put builder discards the rest of the message. Lost
-       receive chunks are acknowledged with an error.
+     - A read error aborts its slot when the chunk's last burst lands. A
+       walk of all 64 slots after a host reset, started once the aligner is
+       quiet, aborts every filling slot. The put builder discards every
+       unsent chunk of an aborted message. Lost receive chunks are
+       acknowledged with an error.
      - ``+test=host_reset`` followed by full-rate traffic,
-       ``+test=errors``, chunk protocol model
+       ``+test=errors``, ``+test=model_cases`` (P2, P5, P6, P7), chunk
+       protocol model
    * - R7
      - After a core reset, a late acknowledgment for the old use of slot 0
        subtracts 512 from the new chunk's credit. A duplicate can free a
        slot twice.
      - serious
-     - Generation bit per slot in the header and the acknowledgment. Busy
-       vector in flops, cleared by core reset. Mismatches are dropped and
-       counted.
-     - ``+test=ack_order``, ``+test=core_reset``, chunk protocol model
+     - Generation bit per slot in the header and the acknowledgment,
+       changed only when the slot carries a put. Busy vector in flops,
+       cleared by core reset. An acknowledgment is accepted only for a sent
+       put of the same generation, and the rest are dropped and counted. The
+       peer delivers every acknowledgment of a put before the second later
+       put on the slot.
+     - ``+test=ack_order``, ``+test=core_reset``, ``+test=model_cases``
+       (P3, P4, P8), chunk protocol model
    * - R8
      - Four 16.72 um macros with a 10 um channel each need 106.9 um per
        buffer against 95 um and 85 um columns.

@@ -58,9 +58,15 @@ from then on. Data outputs are not defined while their valid is low.
 Ports
 =====
 
-Every port is registered beside its pin. The put-stream and acknowledgment
-ports sit on the south edge, AXI on the north edge and everything else on the
-west edge.
+Every port is registered beside its pin, with two kinds of exception. The
+ready inputs of the output streams (``axi_arready``, ``axi_awready``,
+``axi_wready``, ``net_tx_ready``, ``net_rx_ack_ready`` and ``cq_ready``) decide
+in the cycle they arrive whether the output register loads, because a transfer
+takes place when valid and ready are high at the pins. ``net_rx_ready``,
+``net_rx_ack_valid`` and ``cq_valid`` pass through one gate after their flops,
+which masks them while the core reset is asserted. The put-stream and
+acknowledgment ports sit on the south edge, AXI on the north edge and
+everything else on the west edge.
 
 Clocks, resets and scan
 -----------------------
@@ -603,8 +609,10 @@ beat to the last of a put, and the engine does not interrupt a put.
 
 The puts of one message leave in chunk order. Puts of different messages may
 interleave only at put boundaries. Each put names its slot and generation, and
-the peer returns both in its acknowledgment. The generation of a slot's first
-use after power-up may be either value.
+the peer returns both in its acknowledgment. Two consecutive puts on one slot
+carry opposite generations, also when chunks of that slot were aborted or
+discarded between them and across a core reset. The generation of a slot's
+first put after power-up may be either value.
 
 Acknowledgments from the peer
 -----------------------------
@@ -613,13 +621,15 @@ For each put it receives, the peer returns one acknowledgment on
 ``net_tx_ack_*`` with the put's ``slot``, ``gen`` and ``bytes``. The engine
 checks it as follows.
 
-* When the slot is not in use, or its generation differs from ``gen``, the
+* When the slot has no sent put (it is free, or its chunk is still being
+  read or waits to be sent), or its generation differs from ``gen``, the
   acknowledgment is dropped and ACK_DROPPED counts it. This covers late,
   duplicated and stale acknowledgments.
-* Otherwise the slot's credit falls by ``bytes``. The slot is freed when the
-  put has been sent and the credit is zero, whichever of the two comes last.
-  An acknowledgment may therefore arrive in any cycle after the put's last
-  beat, including the next one.
+* Otherwise the slot's credit falls by ``bytes``, and the slot is freed when
+  the credit reaches zero. The engine records the end of a put before it
+  handles any acknowledgment that arrives after the put's last beat, so an
+  acknowledgment may arrive in any cycle after the last beat, including the
+  next one.
 * An acknowledgment with ``error`` set frees the slot in the same way and
   gives the message's completion status 3. The rest of the message is still
   sent.
@@ -629,12 +639,22 @@ and must not acknowledge more bytes than the put carried. The engine does not
 check either, and the outcome is then undefined for that message only.
 Acknowledgments of different puts may arrive in any order.
 
-The generation is one bit. It separates a slot's current use from the one
-before and no further. A late or duplicated acknowledgment is dropped safely
-when it arrives before the acknowledgment of the slot's next use. One that
-arrives after the slot has been taken a second time matches the generation
-again and is applied to the wrong chunk, so the peer must deliver or discard
-every acknowledgment before that.
+The generation is one bit, so a put and the second later put on the same
+slot carry the same generation, and an acknowledgment of the first would be
+applied to the wrong chunk. This is an integration rule on the peer: every
+acknowledgment of a put, duplicates included, must be delivered or discarded
+before the first beat of the second later put on the same slot. This is the
+bound of two undelivered acknowledgments per slot under which the chunk
+protocol was model-checked.
+A peer that delivers the acknowledgments of a slot in put order meets the rule
+without a core reset, because the engine takes a slot again only after the
+acknowledgment of its last put. A core reset frees every slot at once, so the
+rule matters there. For example, slot 5 sends put A, the peer returns A's
+acknowledgment and keeps a duplicate, slot 5 sends put B, and the core is
+reset before B is acknowledged. The first put on slot 5 after the reset
+carries A's generation, so A's duplicate must be delivered or discarded
+before that put's first beat. B's acknowledgment may wait until the second put
+on slot 5 after the reset.
 
 A transmit completion is posted once every put of the message has been
 acknowledged and every chunk that was not sent has been aborted or discarded.
@@ -700,10 +720,15 @@ Read data
   beats run to ``RLAST`` before a beat of another ID. This is a requirement
   on the integration. A change of ``RID`` before ``RLAST`` sets ERRORS bit 2,
   and the puts and completions of the messages involved are then undefined.
-  A response other than OKAY on any beat sets ERRORS bit 0, aborts the chunk,
-  ends the message with status 1 and stops the reads of the rest of the
-  message. Chunks of that message that are already ready are discarded
-  without a put, and chunks before the failed one may still be sent.
+  A response other than OKAY on any beat sets ERRORS bit 0 and makes the
+  chunk fail. The chunk is aborted once its last burst has landed, so for a
+  chunk split at a page the abort waits for the second burst even when the
+  first one failed. The message then ends with status 1 and the rest of it
+  is not read. Every chunk of the message that has not been sent is
+  discarded without a put, chunks before the failed one included. A put of
+  the message that has already started when the abort takes effect is
+  completed. No put of the failed chunk or of a later chunk is sent, so
+  which earlier chunks appear as puts depends on timing (order free).
 
 Writes
   Receive chunk writes are INCR bursts of at most 16 beats at 32-byte-aligned
@@ -771,8 +796,9 @@ within 32 ``ring_clk`` cycles of the request's data word when the ring
 carries no other traffic and the core domain is out of reset.
 
 The ring master keeps at most one request outstanding to this node and leaves
-at least two idle cycles between the frames it sends. The ring has no
-back-pressure.
+at least two idle cycles between the frames it sends. A second request that
+reaches the node while one is pending is dropped without a response. The ring
+has no back-pressure.
 
 Registers
 ---------
@@ -876,7 +902,8 @@ the B response), and ``tx_enable`` and ``rx_enable`` set.
        host read latency up to 500 ns, acknowledgments within 650 core cycles
    * - 16/17 of a line per cycle (28.2 GB/s) from an unaligned source
      - As for ``drain_cycles``, any source alignment
-   * - ``net_rx_ready`` high in every cycle
+   * - ``net_rx_ready`` high in every cycle, except for at most one cycle
+       after a put with an odd number of beats
      - Host takes AW and W at full rate, write responses within 500 ns,
        ``net_rx_ack_ready`` high
    * - Doorbell to the first read request at most 8 core cycles
@@ -892,6 +919,12 @@ no limit and is reported because chunk 0 must be stored before it is sent.
 
 A put bubble is a cycle, between the first put beat of a run of messages and
 the last, in which ``net_tx_ready`` is high and ``net_tx_valid`` is low.
+
+Two limits matter for short puts and bursts of completions. The engine sends
+at most two receive acknowledgments in any three cycles, so a stream of puts of
+one beat is taken at that rate. Transmit and receive completions each reach the
+completion port at most once every two cycles, and ``cq_valid`` can be high in
+every cycle only while both kinds are waiting.
 
 The doorbell latency runs from the core edge at which a transmit doorbell is
 transferred to the core edge at which the message's first read request is
@@ -940,14 +973,15 @@ Requests that meet
        free). A put after the message's completion finds it not valid.
    * - Fill, acknowledgment and abort on one slot in one cycle
      - Events on one slot are taken one at a time, each seeing the result of
-       the one before. A fill for a slot that is no longer filling is
-       ignored. When a host reset aborts a slot while its last fill is in
-       flight, the chunk is either aborted or becomes ready and is then
-       discarded with the rest of its message. Either way the message ends
-       with status 1, and any put that was sent is correct. An
-       acknowledgment can meet neither, because it only follows a sent put.
-       An acknowledgment and the end of the send on one slot give the same
-       result in either order.
+       the one before. When a host reset meets the last burst of a chunk,
+       the burst either reaches the core domain, lands, and the chunk
+       becomes ready, or it is lost with the host and the chunk is aborted
+       (order free). A ready chunk is sent unless another chunk of its
+       message was aborted, in which case it is discarded and the message
+       ends with status 1. Any put that was sent is correct. An
+       acknowledgment meets neither, because it is accepted only for a
+       sent put, and the end of a put is always taken before an
+       acknowledgment that arrives after its last beat.
    * - Reader and writer on one staging bank
      - The reader has priority and the writer waits with a line held. No
        effect is visible beyond the stated rates.
@@ -978,16 +1012,22 @@ Host reset
 
 * The AXI outputs are reset and no AXI transfer takes place. Outstanding
   reads and writes are lost with the host.
-* Every transmit chunk that is filling is aborted. A transmit message with
-  such a chunk ends with status 1 once its sent puts are acknowledged, and
-  its remaining chunks are neither read nor sent. Other transmit messages
-  pause and continue when the host link is up.
-* A receive chunk whose writes were lost is acknowledged with ``error`` set,
-  and its message completes with status 1 when its ``last`` put has been
-  handled.
+* Read data that the core domain has already taken from the read FIFO still
+  lands. Then every transmit chunk that is still filling is aborted,
+  including one whose burst was cut by the reset. A transmit message with such a
+  chunk ends with status 1 once its sent puts are acknowledged, and its
+  remaining chunks are neither read nor sent. A transmit message without a
+  filling chunk pauses and continues normally when the host link is up,
+  and its ready chunks are sent.
+* Every receive chunk whose writes were issued and whose responses had not
+  all returned is acknowledged with ``error`` set, and its message completes
+  with status 1 when its ``last`` put has been handled. Receive chunks whose
+  writes had not been issued wait in staging and are written once the host
+  link is up.
 * ``db_ready`` and ``net_rx_ready`` are low until the host link is up.
-  Acknowledgments from the peer are still taken, and puts of chunks that are
-  already ready may still be sent.
+  Acknowledgments from the peer are still taken, although
+  ``net_tx_ack_ready`` may be low while the 64 slots are checked, and puts
+  of chunks that are already ready may still be sent.
 * Registers keep their values.
 
 A testbench checks that every transferred doorbell gets exactly one
@@ -1003,24 +1043,27 @@ Core reset
   without a completion.
 * The host side stops issuing. An AR or AW already presented stays valid until
   it is taken. The remaining beats of any write burst whose AW was presented
-  are sent with ``WSTRB`` zero. Outstanding read data and write responses are
-  taken and dropped. The host side then reports idle and the crossings are
-  cleared.
+  are sent, with ``WSTRB`` zero except on at most two beats that were
+  already held at the port. Outstanding read data and write responses are
+  taken and dropped (``axi_rready`` and ``axi_bready`` high). The host side
+  then reports idle and the crossings are cleared.
 * A put cut by the reset is not completed. ``net_tx_valid`` falls inside the
   put, and the next put starts with ``net_tx_sop``. The peer must drop a put
   that is followed by a new ``sop`` before its ``eop``. On the receive side,
   beats after the reset up to the next ``net_rx_sop`` are dropped without an
   acknowledgment, because their header was lost.
 * Acknowledgments arriving after the reset find every slot free. They are
-  dropped and counted in ACK_DROPPED.
+  dropped and counted in ACK_DROPPED. The peer must still keep the rule on
+  acknowledgments owed across a core reset (see `Acknowledgments from the
+  peer`_).
 * Puts for messages that were valid before the reset find them not valid,
   and are acknowledged with ``error`` and dropped.
 * ``db_ready`` and ``net_rx_ready`` stay low until the host link is up.
   ``net_tx_ack_ready`` may rise as soon as the core domain is out of reset.
 * A ring request that reaches the core domain while it is in reset, or whose
   access had not completed when the core reset was asserted, is answered but
-  not performed. The data of such a read response is undefined, and such a
-  write has no effect beyond the reset values.
+  not performed. The data word of such a response is undefined, for a read
+  and for a write, and such a write has no effect beyond the reset values.
 
 Ring reset
 ----------

@@ -103,7 +103,7 @@ Units
    * - ``rve_write_fifo``
      - core to host
      - 6 x 32x46
-     - W beats (256 data, 1 last, 6 valid-byte count, 13 spare)
+     - W beats (256 data, 6 valid-byte count, 14 spare), Gray pointers
    * - ``rve_completion``
      - core
      - flops
@@ -115,7 +115,8 @@ Units
    * - ``rve_host_axi``
      - host
      - flops
-     - AXI port registers, AR, AW and B crossings, reset quiescing
+     - AXI port registers, AR, AW and B crossings, ``WLAST`` from the
+       burst lengths, reset handshake and drain
 
 Every kit cell that the RTL names sits behind a wrapper: ``rve_sram_256x128``,
 ``rve_regfile_32x46``, ``rve_regfile_64x64``, ``rve_clock_gate``,
@@ -137,29 +138,82 @@ A slot follows one 512-byte transmit chunk through its life.
    * - State
      - Entered when
    * - free
-     - Reset, or the credit returns to zero in state sent, or an abort or
-       discard
+     - Reset, or an acknowledgment brings the credit of a sent slot to zero,
+       or an abort or discard
    * - filling
-     - The chunk's read is issued (alloc). The generation bit flips here.
+     - The read engine takes the slot for a chunk (alloc)
    * - ready
      - All the chunk's bytes have landed in staging
    * - sent
      - The put's last beat has left. The staging chunk is free again.
 
-The credit counts bytes landed minus bytes acknowledged. A busy vector in flops
-marks the slots in use and is cleared by core reset, and an acknowledgment for a
-slot that is not busy, or of the other generation, is dropped and counted. An
-abort (a read error on the slot, or the walk of all 64 slots after a host reset)
-frees a filling slot and its staging chunk without a send. A discard frees a
-ready slot whose message was aborted earlier.
+The credit counts bytes landed minus bytes acknowledged. A busy vector in
+flops marks the slots in use. It is set when the read engine takes a slot,
+before the alloc event reaches the arbiter, so the allocator never offers one
+slot twice, and it is cleared by the write of the event that frees the slot
+and by core reset.
 
-Events (alloc, fill, sent, discard, ack and abort) enter one arbiter. The
-pipeline reads the slot from the 64x64 regfile in one cycle, updates it in the
-next (bypass compare against the slot written last, 16-bit credit add, next
-state) and writes it back on the following edge. Fill events come once per
-burst rather than once per line. All events together stay well under one per
-cycle and do not hold up the line stream. A 512-byte chunk gives at most
-about five events (alloc, one or two fills, sent, ack) in its 16 cycles.
+Each slot has a generation bit, carried in the put header and in the
+acknowledgment. It changes only when the slot carries a put: a new chunk gets
+the inverse of the generation of the slot's last sent put. We keep that
+generation in 64 flops beside the regfile and flip a slot's bit with the put
+builder's sent pulse itself, so a put that has left is never missed, even when
+a core reset follows at once. These flops have no reset for the same reason,
+and a slot's first put after power-up may carry either value. A chunk that is
+aborted or discarded leaves the generation as it was. Flipping at every
+allocation, as first planned, lets a held duplicate free a live chunk after an
+aborted use of the slot (P3 in `Model checking`_).
+
+An acknowledgment is accepted only for a busy slot in state sent with the same
+generation. Anything else is dropped and counted in ACK_DROPPED. Accepting it
+in state ready as well would let a stale duplicate empty the credit of a chunk
+that has not been sent yet (P4). The rule costs nothing, because the sent
+pulse of a put always reaches the arbiter before the peer's acknowledgment of
+it. The acknowledgment passes three registers on its way in, and the sent
+queue has priority over acknowledgments.
+
+A read error aborts a chunk only when its last burst has landed. The update of
+that last fill frees the slot and its staging chunk and sends the abort pulse
+to the put builder. For a chunk split at a page whose first burst fails, the
+error waits in the slot's read-error bit until the second burst lands, because
+that burst would otherwise land in a staging chunk that may already belong to
+another slot (P2). After a host reset a walk of all 64 slots aborts every slot
+that is still filling. A discard frees a ready slot of a message that lost a
+chunk.
+
+Events enter one fixed-priority arbiter: fill, then sent or discard, then
+alloc, then the walk, then acknowledgments. A fill is served in the cycle
+after its pulse from a one-entry register. Sent and discard pulses wait in a
+32-entry queue. Every waiting entry still holds one of the 32 staging chunks,
+which is freed only when the entry is served, so the queue cannot overflow,
+even during a long run of discards after an abort. Allocs and
+acknowledgments wait with ready low. The pipeline reads the slot from the
+64x64 regfile at the grant, updates it in the next cycle (bypass compare
+against the slot written last, 16-bit credit add, next state) and writes it on
+the edge that ends the update. The one-deep bypass is enough only because the
+write lands on that edge. With the write one cycle later, an event two cycles
+behind another on the same slot would read a stale word (Q3).
+
+Fill events come once per burst rather than once per line. All events
+together stay well under one per cycle and do not hold up the line stream. A
+512-byte chunk gives at most about five events (alloc, one or two fills,
+sent, ack) in its 16 cycles.
+
+Host reset
+----------
+
+When the host link falls, the read engine stops taking chunks and the AR
+request in hand is dropped (its slot stays filling). The walk starts only when
+no chunk is being issued and the aligner reports that no beat is left in its
+pipeline, so no fill can follow it. Fills and sent pulses already queued are
+served ahead of the walk (Q4). No slot is allocated from the host reset until
+the walk has passed slot 63, and the transmit side reports quiet, which lets
+the host link come back, only after the walk (P5, P6). Acknowledgments wait
+during the walk.
+
+The walk aborts only filling slots. Ready chunks of a message that lost a
+chunk are discarded by the put builder. A message that lost nothing keeps its
+ready chunks, continues when the link is up and completes normally.
 
 
 Staging
@@ -179,6 +233,30 @@ and each buffer moves one line per cycle in and out. For example, when the
 reader takes bank 0 in one cycle and bank 1 in the next, the writer writes its
 bank-1 line and then its bank-0 line, one cycle apart, and neither side waits.
 
+On the transmit side a chunk split at a 4 KB page is read in two bursts. When
+another slot's burst arrives between them, the aligner writes the partial line
+of the first burst to staging and reads it back when the second burst arrives,
+which costs a few stall cycles. Beats of a slot that has been aborted are
+dropped, because its staging chunk may already belong to another slot.
+
+On the receive side a put's staging chunk is the entry that it takes in the
+32-entry RX chunk table. Chunks move through the table as a ring in put order:
+allocate at the first beat, look up the message, fill, issue the writes,
+collect the responses, acknowledge and free. Lines are written to staging
+while the look-up is outstanding, so the look-up latency never holds the
+stream. Every put starts in bank 0, and a put with an odd number of beats may
+therefore cost one cycle of ``net_rx_ready`` before the next put. A flag per
+message (256 flops) records a failed chunk, and the receive completion has
+status 1 when any chunk of the message failed, not only the last.
+Acknowledgments leave at most two in every three cycles, through a stage
+beside the table and a port register beside the pins.
+
+When the host link falls, every issued receive chunk that still lacks write
+responses is acknowledged with an error. Chunks that were not issued stay in
+staging and are written after the link returns. ``net_rx_ready``,
+``net_rx_ack_valid`` and ``cq_valid`` are masked by the core reset after their
+port flops, because the reset synchronizer asserts between clock edges.
+
 
 Put order
 =========
@@ -192,7 +270,24 @@ cost a bubble per chunk, 2,175 cycles for 64 KB.
 
 Puts of one message leave in chunk order, and the put builder learns that
 order from the alloc events, which the read engine issues in chunk order per
-message. After an abort the put builder discards the rest of the message.
+message. ``net_tx_ready`` goes straight to the load enable of the output
+register without a flop, because a transfer takes place when valid and ready
+are high at the pins. The put builder reads staging two cycles ahead and keeps
+a two-beat skid for the beats in flight when ready falls.
+
+After an abort the put builder discards every unsent chunk of the message,
+ready chunks before the failed one included. Sending an earlier chunk would
+put it out after the abort, and a chunk whose successor was aborted can never
+meet the rule above (P7). A put whose staging reads have begun when the abort
+pulse arrives is finished. A put that was picked but not started is discarded
+with the rest.
+
+The rule needs the successor of every waiting chunk to find a staging chunk. A
+message holds at most one chunk that waits for its successor, so with
+``WINDOW`` at most 24 against 32 staging chunks there is always one left.
+``WINDOW`` must therefore stay below the staging chunk count. At two staging
+chunks the protocol model needs an explicit reservation of the last free chunk
+to show the same, and without it two messages deadlock (P1).
 
 
 Crossings
@@ -236,6 +331,51 @@ Every one of these paths gets ``set_max_delay 0.8 -ignore_clock_latency`` and
 and none is a false path. The bound keeps a held word or a pointer within one
 destination cycle. The destination then does not sample a bus that is still
 changing.
+
+Reset handshake
+---------------
+
+Each domain's half of the host crossings runs a phase machine whose phases
+follow a Gray sequence: RUN (00), STOP (01), CLEAR (11) and WAIT (10). Each
+side sees the other's phase and reset status through synchronizers. A reset
+puts its own side into STOP with every pointer frozen. The other side stops
+using the crossings and follows into STOP once it is quiet. Both then pass
+through CLEAR and WAIT and return to RUN together. Pointers and the valid bits
+of held words are cleared only in CLEAR or WAIT, never by a reset alone. A
+reset that arrives in WAIT waits two cycles and then steps through RUN to STOP
+one bit at a time, so that the far side sees the reset status before it can
+see RUN.
+
+The host side is quiet when its AXI ports hold nothing and no read or write is
+outstanding. The core side answers only after ``host_link_up`` has been low
+for two cycles and both the transmit and the receive side report quiet. Their
+quiet flags may still show a value from before the link fell, which is why we
+wait the two cycles.
+
+Host drain
+----------
+
+While the core domain is in reset, or has not yet come back, the host side
+drains the bus. ``rready`` and ``bready`` stay high and every response is
+dropped. The remaining beats of each accepted write burst are sent with zero
+strobes. ``WLAST`` comes from a 4-entry queue of burst lengths, filled as each
+AW leaves the AW crossing, and W beats are read only after their AW has left
+it. The host side therefore knows where each burst ends without a last bit in
+the W FIFO. Outstanding reads and writes are counted in 8-bit counters, and AR
+and AW issue is held while a count is 128 or more. When both counts are zero
+and the ports are empty, the host side reports quiet.
+
+Register ring node
+------------------
+
+The ring node forwards words through a two-word queue and sends its own
+response only between frames. A second hop-0 request that arrives while one
+is pending is dropped, because the ring master keeps one request per node
+outstanding. The node's reset status stays high for three ring cycles after
+its reset ends. Its toggle follows the core's during the reset and the first
+two of those cycles, and the core never takes that reload for a request. A
+ring request pending at a core reset, or arriving during one, is answered but
+not performed, and the data word of the response is undefined.
 
 
 Clocks, resets and modes
@@ -286,7 +426,8 @@ other flop.
 A reset of one domain does not clear half a crossing. The side entering reset
 freezes its half and raises a reset status through a synchronizer, the far
 side stops using the crossing and answers, and only then are both halves
-cleared. Release is joint in the same way. The toggle handshake works
+cleared (see `Reset handshake`_). Release is joint in the same way. The toggle
+handshake works
 differently. On leaving reset each side loads its own toggle and its copy of
 the far toggle from the far side's synchronized level, so a reset never creates
 an edge. The visible effect of each reset is specified in the
@@ -686,22 +827,231 @@ comes from the workload run's activity and is an estimate until that run
 exists.
 
 
+Model checking
+==============
+
+The chunk protocol and the chunk-state pipeline were model-checked in Murphi
+before their RTL was written. The two models are ``model/chunk_protocol.m``
+(messages) and ``model/chunk_pipeline.m`` (cycle by cycle). ``make model``
+runs both outside CI with ``rumur --threads 2 --deadlock-detection stuck``,
+compiles each checker with ``cc -O2 -mcx16`` and limits each run to 300 s. It
+fails when a checker reports an error, does not print ``No error found``, or
+runs out of time. Fields that a state does not use are undefined in both
+models, which keeps the state counts down.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 18 20 22
+
+   * - Model
+     - States
+     - Rules fired
+     - Time, 2 threads
+     - Result
+   * - ``chunk_protocol``
+     - 310,518
+     - 1,777,863
+     - 7 s
+     - No error, liveness proved
+   * - ``chunk_pipeline``
+     - 72,077
+     - 945,552
+     - 29 s
+     - No error, liveness proved
+
+Protocol model
+--------------
+
+The protocol model has two slots, two staging chunks and two messages of two
+chunks each. A message can be posted again after its completion, so runs never
+end. Its events are the doorbell, alloc (one burst, or two for a chunk that
+crosses a page), a fill per burst with or without a read error, ready, send,
+discard, the peer's acknowledgment, completion, host reset, the aligner going
+quiet, one step of the abort walk, and core reset. The peer keeps a queue of
+acknowledgments per slot. It can deliver the head and drop it, or deliver it
+and keep it, which gives a duplicate that may come at any later time.
+Acknowledgments of different slots reorder freely and survive a core reset.
+A run has at most two host resets and one core reset.
+
+A message that a state does not expect is an assertion: a fill for a slot that
+is not filling, an abort of a slot that is not filling, an abort or alloc
+while a burst of the slot is in flight, an alloc of a busy slot, a chunk
+retired twice and a staging chunk released twice. The model checks the
+following.
+
+* Ownership. A staging chunk has at most one filling or ready slot as owner,
+  a busy staging chunk has exactly one, and no slot is freed twice. Retired
+  plus live chunks equal allocated chunks, and the put builder's queue holds
+  exactly the unsent ones.
+* Data. Each half of a staging chunk at send was written by a burst of the
+  slot's current allocation. An accepted acknowledgment belongs to the
+  current allocation. Both use a check-only bit that is cleared when the
+  allocation ends.
+* Order. A put's chunk index equals the number of puts of its message so
+  far, no put leaves for an aborted message, and a good completion has every
+  put.
+* Deadlock and progress. No state is stuck, and from every state each message
+  can still complete (rumur ``liveness``).
+
+It leaves out the error bit of the acknowledgment (which frees a slot like a
+good one), any choice of slot or staging chunk other than the lowest free
+one, more than two undelivered acknowledgments per slot (a third send waits),
+and more resets than the budgets. Progress in states without reset budget is
+checked without resets, which is an approximation.
+
+Pipeline model
+--------------
+
+The pipeline model has two slots, and each rule firing is one core clock edge
+whose parameters are that cycle's inputs: a burst end or a sent or discard
+from the put builder side, a new acknowledgment at the port, host reset, the
+aligner going quiet, and whether an alloc reads one burst or two. It contains
+the regfile (state, generation, credit in two units per chunk, read-error
+bit), the busy flops, the read-data register, the update stage, the one-deep
+bypass register, a two-entry queue for the put builder's pulses, the
+acknowledgment port register and the walk counter. A reference applies each
+event whole at its grant. At every write the pipeline's result must equal the
+reference's, and every slot without an event in the update stage must match
+it at every cycle. A pulse pushed into a full queue is an error, and the
+queue, the acknowledgment register and the walk must all drain.
+
+It leaves out core reset, the 16-bit width of the credit, and the fields that
+the update does not read. Its arbiter order is queue, walk, acknowledgment,
+alloc. The RTL serves allocs ahead of the walk, which is the same thing
+because no alloc is requested while the walk runs.
+
+Decisions
+---------
+
+The models forced the following choices. They are part of the specification,
+and the RTL must follow them.
+
+#. The generation flips only when the slot's previous chunk was put (see
+   `Chunk slots`_).
+#. An acknowledgment is accepted only in state sent.
+#. A read error aborts a slot only after its last burst, through the update
+   of that last fill, and a fill for an aborted or free slot cannot happen.
+#. The abort walk starts after the aligner is quiet, queued fills and sent
+   pulses go ahead of it, and no chunk is allocated until it ends.
+#. The walk aborts only filling slots, and a message without a filling chunk
+   continues.
+#. Every unsent chunk of an aborted message is discarded, earlier ones
+   included.
+#. ``WINDOW`` stays below the 32 staging chunks.
+#. Busy is set at allocation, not at the regfile write.
+#. The update result is written on the edge that ends the update cycle, which
+   the one-deep bypass needs.
+#. The put builder's pulses cannot wait, so they are queued. The model needs
+   two entries at two slots. The RTL uses 32 entries for the sent and
+   discard pulses, sized by the staging chunks they hold, and one entry for
+   fills, which are served in the next cycle.
+#. A message completes when every allocated chunk is retired (acknowledged,
+   aborted or discarded) and the message is fully allocated or aborted. No
+   chunk of an aborted message is allocated.
+
+The one-bit generation needs a bound on the peer. With three undelivered
+acknowledgments per slot and one core reset, a stale duplicate frees a live
+chunk (P8). The interface document states the matching rule in section
+Acknowledgments from the peer, and the models assume at most two undelivered
+acknowledgments per slot. A wider generation (header bits 63:42 and
+acknowledgment bits 31:18 are free) would remove the rule, at the cost of a
+format change.
+
+Two points remain outside both models. The pipeline model has no core reset,
+so the reset of the bypass register and the loss of an event in flight at a
+core reset are covered only by the core-reset runs. The protocol model treats
+a send and its effect on the slot as one step, and the RTL keeps the
+generation of a sent put in flops flipped by the sent pulse itself to stay
+close to that.
+
+Counterexamples
+---------------
+
+Each variant below breaks one decision, and the committed models pass. Every
+counterexample is a directed case of the testbench run ``model_cases`` (see
+`Verification`_).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 24 40
+
+   * - Id
+     - Variant
+     - Checker result
+     - Meaning for the design
+   * - P1
+     - No reservation of the last staging chunk
+     - Deadlock after 14 steps
+     - Each message parks its first chunk and waits for a second. In the RTL
+       ``WINDOW`` below 32 prevents it.
+   * - P2
+     - Abort at the first failed burst
+     - Fill for a slot that is not filling
+     - A page-split chunk's second burst would land in a freed staging
+       chunk. Abort at the last burst.
+   * - P3
+     - Generation flips at every alloc
+     - Stale acknowledgment freed a live chunk
+     - After an aborted use, a held duplicate matches the slot's next put.
+       Flip only after a put.
+   * - P4
+     - Acknowledgment accepted in ready as well
+     - Stale acknowledgment freed a live chunk
+     - A duplicate empties the credit of a chunk not yet sent. Accept only
+       in sent.
+   * - P5
+     - Walk starts at host reset without waiting for the aligner
+     - Abort with a read burst still in flight
+     - Wait for the aligner to be quiet.
+   * - P6
+     - Alloc allowed during the walk
+     - Abort with a read burst still in flight
+     - No alloc until the walk ends.
+   * - P7
+     - Put builder sends a ready chunk of an aborted message
+     - Put out of chunk order
+     - Discard every unsent chunk of an aborted message.
+   * - P8
+     - Peer holds three acknowledgments per slot, one core reset
+     - Stale acknowledgment freed a live chunk
+     - The one-bit generation needs the peer rule of the interface
+       document.
+   * - Q1
+     - Busy set at the regfile write
+     - Alloc of a busy slot (cycle 2)
+     - Set busy at allocation.
+   * - Q2
+     - No bypass
+     - Fill for a slot that is not filling
+     - The update of an event right behind another on one slot needs the
+       bypass.
+   * - Q3
+     - Write one edge after the update, bypass only from that register
+     - Fill for a slot that is not filling
+     - Write on the edge that ends the update.
+   * - Q4
+     - Walk ahead of the put builder's queue
+     - Fill for a slot that is not filling
+     - Serve queued pulses before the walk.
+   * - Q5
+     - Queue of one entry
+     - Put builder event lost
+     - A fill and a sent pulse can arrive in one cycle.
+   * - Q6
+     - Stall back-to-back events on one slot instead of bypassing
+     - Put builder event lost (queue of two)
+     - A stall needs a deeper queue. The bypass is kept.
+
+
 Verification
 ============
 
 The specification (this plan and the interface document) and a
 transaction-level reference model come before the RTL.
 
-The chunk protocol and the chunk-state pipeline are to be model-checked in
-Murphi (rumur) before their RTL is written, with ``make model`` running them
-outside CI. The first model covers the messages of the chunk protocol (alloc,
-fill, send, acknowledgment, abort, host reset, late and duplicated
-acknowledgments) at two slots, two staging chunks and two messages, and treats
-any event that a state does not expect as an error. The second follows the
-pipeline cycle by cycle with its regfile, bypass and arbiter. Both check
-ownership, data, order and deadlock. Their findings, and the choices their
-writer had to make, are to be added to this plan, and each counterexample
-becomes a directed case.
+The chunk protocol and the chunk-state pipeline have been model-checked (see
+`Model checking`_), and each counterexample is a directed case of the run
+``model_cases``.
 
 The top-level testbench is written from the specification by someone other
 than the RTL's author. Every run has a watchdog and ends with ``BENCH PASS``
@@ -741,6 +1091,83 @@ Verilator.
      - The model checker's counterexamples as directed cases
 
 The doorbell-to-read latency is asserted wherever a run measures it.
+
+The directed cases of ``model_cases`` drive the ports towards the state of
+each counterexample. Cycle-level timing inside the block cannot be forced from
+the ports, so a case aims at its state and checks the outcome that the
+interface gives. At full size P1 is a regression check rather than a
+reproduction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 52 42
+
+   * - Case
+     - Stimulus
+     - Expected outcome
+   * - P1
+     - Two-chunk unaligned messages (1 KB) fill the window, with the reads
+       of every second chunk delayed so that staging holds as many waiting
+       first chunks as the window allows
+     - Every message completes with status 0
+   * - P2
+     - One chunk split at a page (source 0x0FF0). The first burst returns
+       SLVERR, the second OKAY 50 cycles later, and a chunk of another
+       message is read in between
+     - No put of the failed chunk, the other message's data intact,
+       completion status 1, ERRORS bit 0 set
+   * - P3
+     - Slot ``s``: put A acknowledged with a duplicate held back. The next
+       chunk on ``s`` fails with a read error, the one after is sent. Then
+       A's duplicate is released
+     - Duplicate dropped (ACK_DROPPED + 1), the slot freed only by its own
+       acknowledgment, no early completion
+   * - P4
+     - Slot ``s``: put A acknowledged with a duplicate held, put B sent,
+       core reset. The first chunk on ``s`` after the reset is held ready
+       by delaying its successor, and A's duplicate is delivered
+     - Duplicate dropped and counted, the chunk sent later and freed only by
+       its own acknowledgment
+   * - P5
+     - Host reset while a burst of slot ``s`` is in flight inside the core
+       domain
+     - The slot aborted once, no fill afterwards, message status 1, every
+       sent put correct
+   * - P6
+     - Transmit doorbell during the walk after a host reset
+     - No AR until the host link is up, then completion with status 0
+   * - P7
+     - Message of two chunks. Chunk 0 returns a read error, chunk 1 lands
+       without error
+     - No put of either chunk, completion status 1
+   * - P8
+     - As P4, with A's duplicate delivered while the first chunk on ``s``
+       after the reset is filling and B's acknowledgment after that chunk
+       is sent, both within the peer rule
+     - Both acknowledgments dropped and counted, the chunk freed only by
+       its own acknowledgment
+   * - Q1
+     - Two transmit doorbells on an idle engine
+     - Two different ARIDs
+   * - Q2
+     - Transmit message of 32 bytes (one beat), minimum host latency
+     - One correct put, completion status 0
+   * - Q3
+     - Two one-beat transmit messages back to back, minimum host latency
+     - Two correct puts, both completions status 0
+   * - Q4
+     - Host reset as the last beat of one chunk lands while another put
+       ends
+     - The landed chunk is not aborted unless its message lost another
+       chunk, one completion per message, every sent put correct
+   * - Q5
+     - The last beat of one chunk lands in the cycle in which another put
+       ends
+     - Both messages complete with status 0
+   * - Q6
+     - An alloc followed by a burst end and a put end on slots in flight in
+       consecutive cycles
+     - Every message completes with status 0
 
 Sign-off uses the installed ``signoff`` command with ``signoff/tailwind_rve.toml``
 on the one level, modes ``func`` and ``shift``, at the kit's SS, TT and FF

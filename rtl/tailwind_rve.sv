@@ -1,6 +1,6 @@
 // Tailwind-RVE rendezvous staging engine, top level
 module tailwind_rve #(
-  parameter int WINDOW = 16
+  parameter int WINDOW = 8
 ) (
   // clocks and resets
   input  logic         core_clk,

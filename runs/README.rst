@@ -1,0 +1,42 @@
+====
+Runs
+====
+
+One row per run of the flow. Slack is at the slow corner (SS, 0.63 V, 100 C)
+with 5% OCV and the setup uncertainty in, from the flow's own report of the
+stage named. Area is standard-cell area without the macros. A dash means the
+stage did not produce that figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - `first_synthesis <first_synthesis.rst>`_ W16
+     - 9ec509f
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 89,703
+     - 11,930
+   * - `first_synthesis <first_synthesis.rst>`_ W8
+     - 9ec509f
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 80,947
+     - 10,750
