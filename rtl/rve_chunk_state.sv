@@ -324,7 +324,8 @@ module rve_chunk_state (
   // acknowledgment to this engine. Ready counts both, so the queue never
   // overflows.
   assign ack_capture = net_tx_ack_valid & ack_ready_q;
-  assign net_tx_ack_ready = ack_ready_q;
+  // Masked by the reset itself, so no acknowledgment is taken at the first edge of a core reset
+  assign net_tx_ack_ready = ack_ready_q & ~core_reset;
 
   rve_clock_gate u_ack_port_gate (
     .clk         (core_clk),
@@ -568,8 +569,10 @@ module rve_chunk_state (
         end
 
         EVENT_ACK: begin
-          if (slot_busy & (current.gen == ev_gen_q)
-              & ((current.state == SLOT_READY) | (current.state == SLOT_SENT))) begin
+          // Only a sent slot takes an acknowledgment. The sent event always reaches this
+          // pipeline first, because it is queued a cycle after the last beat and acks wait
+          // behind every queued sent event.
+          if (slot_busy & (current.gen == ev_gen_q) & (current.state == SLOT_SENT)) begin
             write           = 1'b1;
             word.credit     = credit_acked;
             word.peer_error = current.peer_error | ev_error_q;

@@ -100,7 +100,8 @@ module rve_completion (
     cq_data <= pick_tx ? tx_stage_data : rx_stage_data;
   end
 
-  // The stage readies are registered, so each source gets at most one completion every second cycle.
+  // The stage readies are registered, so each source gets at most one completion every second cycle. The done
+  // counters go by the dir bit at the port, because refusals of receive doorbells come through the transmit side.
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       tx_stage_valid <= 1'b0;
@@ -121,8 +122,8 @@ module rve_completion (
         prefer_tx <= pick_rx;
       end
       cq_port_valid <= cq_load || (cq_port_valid && !cq_ready);
-      stat_tx_done <= cq_load && pick_tx;
-      stat_rx_done <= cq_load && pick_rx;
+      stat_tx_done <= cq_port_valid && cq_ready && !cq_data[8];
+      stat_rx_done <= cq_port_valid && cq_ready && cq_data[8];
       rx_idle <= engine_idle && !rx_stage_valid && !(cq_port_valid && cq_data[8]);
     end
   end

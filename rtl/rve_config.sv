@@ -53,6 +53,7 @@ module rve_config (
   logic        execute;
   logic        request_write;
   logic [15:0] request_address;
+  logic [15:0] register_address;
   logic [31:0] request_data;
   logic [31:0] read_value;
 
@@ -136,14 +137,17 @@ module rve_config (
     end
   end
 
+  // Address bits 1:0 are ignored.
+  assign register_address = {request_address[15:2], 2'b00};
+
   // write strobes
-  assign write_control = execute && request_write && request_address == ADDRESS_CONTROL;
-  assign write_axi_attr = execute && request_write && request_address == ADDRESS_AXI_ATTR;
-  assign write_errors = execute && request_write && request_address == ADDRESS_ERRORS;
+  assign write_control = execute && request_write && register_address == ADDRESS_CONTROL;
+  assign write_axi_attr = execute && request_write && register_address == ADDRESS_AXI_ATTR;
+  assign write_errors = execute && request_write && register_address == ADDRESS_ERRORS;
 
   // read mux
   always_comb begin
-    case (request_address)
+    case (register_address)
       ADDRESS_ID:          read_value = 32'h5256_0100;
       ADDRESS_CONTROL:     read_value = {30'd0, control};
       ADDRESS_AXI_ATTR:    read_value = {17'd0, axi_attr[13:7], 1'b0, axi_attr[6:0]};

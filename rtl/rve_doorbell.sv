@@ -113,7 +113,8 @@ module rve_doorbell (
 
   // descriptor register
   assign capture = db_valid & db_ready_q;
-  assign db_ready = db_ready_q;
+  // Masked by the reset itself, so no doorbell is taken at the first edge of a core reset
+  assign db_ready = db_ready_q & ~core_reset;
 
   rve_clock_gate u_desc_gate (
     .clk         (core_clk),

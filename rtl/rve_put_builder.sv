@@ -319,6 +319,7 @@ module rve_put_builder #(
   logic                 next_put_killed;
   logic                 next_put_take;
   logic                 next_put_drop;
+  logic                 next_put_aged;
 
   assign slot_info_slot = apply_head;
 
@@ -393,7 +394,18 @@ module rve_put_builder #(
   // have a place for it even if net_tx_ready stays low from here on.
   assign issue           = issue_active && (occupancy <= 3'd2 || (occupancy == 3'd3 && departs));
   assign issue_last_beat = issue_left == 5'd1;
-  assign next_put_take   = next_put_valid && !next_put_killed && (!issue_active || (issue && issue_last_beat));
+  assign next_put_take   = next_put_valid && !next_put_killed && ((!issue_active && next_put_aged) || (issue && issue_last_beat));
+
+  // A put that starts on an idle stream waits one more cycle. The fill of the chunk after it posts a cycle late
+  // when the aligner's last line waits for the reader's bank, and the extra cycle keeps that from becoming a
+  // bubble in the middle of the message.
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      next_put_aged <= 1'b0;
+    end else begin
+      next_put_aged <= next_put_valid && !next_put_take && !next_put_drop;
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
@@ -413,8 +425,12 @@ module rve_put_builder #(
     .gated_clk   (issue_clk)
   );
 
+  // The gate opens during reset, so the beat count is cleared there to keep eop known
   always_ff @(posedge issue_clk) begin
-    if (next_put_take) begin
+    if (core_reset) begin
+      issue_left  <= 5'd0;
+      issue_first <= 1'b0;
+    end else if (next_put_take) begin
       issue_line   <= next_put_line;
       issue_left   <= next_put_beats;
       issue_first  <= 1'b1;
@@ -555,7 +571,8 @@ module rve_put_builder #(
     end
   end
 
-  assign net_tx_valid = out_valid;
+  // Masked by the reset itself, so no put beat can complete at the first edge of a core reset
+  assign net_tx_valid = out_valid & ~core_reset;
   assign net_tx_data  = out_beat[255:0];
   assign net_tx_hdr   = {22'd0, out_beat[297:256]};
   assign net_tx_sop   = out_beat[298];

@@ -109,6 +109,7 @@ module rve_read_engine #(
   logic [WINDOW-1:0] candidates;
   logic [WINDOW-1:0] upper_candidates;
   logic [4:0]        round_robin_entry;
+  logic              stay_candidate;
   logic              pick_eligible;
   logic              pick_free;
   logic              taking;
@@ -320,13 +321,27 @@ module rve_read_engine #(
   end
 
   // round-robin pick
-  assign candidates = eligible & ~held;
+  // The pick stays on one message until its reads are all issued. Every
+  // message that is part issued parks its highest ready chunk until the next
+  // one lands, so turning per chunk would park a staging chunk for each
+  // window entry and halve the rate for long messages.
+  assign candidates = eligible;
 
   always_comb begin
+    stay_candidate = 1'b0;
     for (int entry = 0; entry < WINDOW; entry++) begin
       upper_candidates[entry] = candidates[entry] & (5'(entry) > last_pick_q);
+      if (5'(entry) == last_pick_q) begin
+        stay_candidate = candidates[entry];
+      end
     end
-    round_robin_entry = (|upper_candidates) ? first_entry(upper_candidates) : first_entry(candidates);
+    if (stay_candidate) begin
+      round_robin_entry = last_pick_q;
+    end else if (|upper_candidates) begin
+      round_robin_entry = first_entry(upper_candidates);
+    end else begin
+      round_robin_entry = first_entry(candidates);
+    end
   end
 
   assign pick_eligible = |(eligible & held);

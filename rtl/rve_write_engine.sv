@@ -629,6 +629,7 @@ module rve_write_engine (
   logic        completion_move;
   logic        completion_clk;
   logic        completion_error;
+  logic        completion_failed;
   logic [7:0]  completion_msg;
   logic [15:0] completion_tag;
   logic [23:0] completion_bytes;
@@ -696,9 +697,11 @@ module rve_write_engine (
   );
 
   // A message reports a host bus error if any of its chunks failed, not only its last one.
+  assign completion_failed = completion_error || message_error[completion_msg];
+
   always_ff @(posedge rxc_clk) begin
-    rxc_data <= {8'd0, completion_bytes, completion_tag, 5'd0, 1'b0,
-                 completion_error || message_error[completion_msg], 1'b1, completion_msg};
+    rxc_data <= {8'd0, completion_failed ? 24'd0 : completion_bytes, completion_tag, 5'd0, 1'b0,
+                 completion_failed, 1'b1, completion_msg};
   end
 
   always_ff @(posedge core_clk) begin
@@ -793,13 +796,26 @@ module rve_write_engine (
   logic [5:0] done_ptr_next;
   logic       table_full_next;
   logic       room_next;
+  logic [3:0] read_beat_next;
+  logic       read_idle_next;
+  logic [1:0] hold_free_next;
 
   assign next_sop = port_take ? net_rx_sop : port_sop;
   assign next_bank = !next_sop && intake_beat_next[0];
   assign alloc_ptr_next = alloc_ptr + 6'(chunk_alloc);
   assign done_ptr_next = done_ptr + 6'(done_go);
   assign table_full_next = alloc_ptr_next == {~done_ptr_next[5], done_ptr_next[4:0]};
-  assign room_next = !port_valid_next || (!hold_valid_next[next_bank] && !(next_sop && table_full_next));
+  assign room_next = !port_valid_next || (hold_free_next[next_bank] && !(next_sop && table_full_next));
+
+  // A held line is also written next cycle when the staging reader will be on the other bank, because the
+  // reader alternates banks. Counting only empty lines here dropped ready for a cycle whenever the intake and
+  // the reader ran in step on one bank.
+  assign read_beat_next = burst_start ? 4'd0 : read_beat + 4'(read_go);
+  assign read_idle_next = !burst_start && (!read_active || read_finish);
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_hold_free
+    assign hold_free_next[bank] = !hold_valid_next[bank] || read_idle_next || read_beat_next[0] != 1'(bank);
+  end
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
