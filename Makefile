@@ -3,21 +3,25 @@
 SHELL := /bin/bash
 CONFIG := signoff/tailwind_rve.toml
 SIGNOFF_CORES ?= 8
-export TMPDIR ?= /tmp
+NUM_CORES ?= 8
+export TMPDIR := /tmp
 
-RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-BENCH := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+DESIGN_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: all lint bench mutants coverage ci signoff lock
+.PHONY: all lint bench mutants coverage early check-floorplan ci ci-flow signoff lock
 
 all: lint bench
+
+include flow/flow.mk
+include model/model.mk
+include scripts/checks.mk
 
 lock:
 	signoff lock
 
 # RTL lint
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP -Wno-UNUSEDPARAM --top-module tailwind_rve $(RTL) macros/*.sv tb/kit_cells.sv
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP -Wno-UNUSEDSIGNAL --top-module tailwind_rve $(DESIGN_FILES) macros/*.sv tb/kit_cells.sv
 
 # testbench on the RTL, through the sign-off command
 bench:
@@ -28,3 +32,16 @@ mutants:
 
 coverage:
 	signoff run $(CONFIG) --only coverage -j $(SIGNOFF_CORES) --out build/signoff/coverage
+
+# constraints and taps on the placed database
+early: place
+	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb -j $(SIGNOFF_CORES) --out build/signoff/early
+
+# CI: function checks, then the flow through global placement
+ci: bench mutants reset-xcheck ci-flow
+
+ci-flow: early check-floorplan
+
+# whole sign-off from a clean checkout
+signoff:
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/tailwind_rve

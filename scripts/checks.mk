@@ -1,0 +1,40 @@
+# The project's own checks, for the top Makefile to include
+
+FLOW_RESULTS ?= build/flow/results/asap7/tailwind_rve/base
+FLOORPLAN_DB ?= $(FLOW_RESULTS)/2_floorplan.odb
+CTS_DB ?= $(FLOW_RESULTS)/4_cts.odb
+FINAL_DB ?= $(FLOW_RESULTS)/6_final.odb
+FINAL_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+FUNC_SDC ?= constraints/func.sdc
+
+.PHONY: checks clock-report hold-buffers vt-share utilization reset-xcheck scan-shift checks-selftest
+
+checks: clock-report hold-buffers vt-share utilization reset-xcheck scan-shift
+
+clock-report:
+	tclsh scripts/clock_tree_report.tcl --db $(CTS_DB) --sdc $(FUNC_SDC)
+
+hold-buffers:
+	tclsh scripts/hold_buffers.tcl --db $(FINAL_DB) --sdc $(FUNC_SDC)
+
+vt-share:
+	tclsh scripts/vt_share.tcl --db $(FINAL_DB)
+
+utilization:
+	tclsh scripts/utilization.tcl --db $(FLOORPLAN_DB)
+
+reset-xcheck:
+	python3 scripts/reset_xcheck
+
+scan-shift:
+	python3 scripts/scan_shift_sim --netlist $(FINAL_NETLIST)
+
+# Each check must fail on its own bad input, with the miss it was built to find.
+checks-selftest:
+	@mkdir -p build/checks
+	tclsh scripts/clock_tree_report.tcl --selftest --log build/checks/selftest_clock | tee build/checks/selftest_clock.out; grep -q '^MISS skew_core_clk_ss_ps' build/checks/selftest_clock.out
+	tclsh scripts/hold_buffers.tcl --selftest --log build/checks/selftest_hold | tee build/checks/selftest_hold.out; grep -q '^MISS hold_buffer_share_pct' build/checks/selftest_hold.out
+	tclsh scripts/vt_share.tcl --selftest --log build/checks/selftest_vt.log | tee build/checks/selftest_vt.out; grep -q '^MISS vt_slvt_share_pct' build/checks/selftest_vt.out
+	tclsh scripts/utilization.tcl --selftest --log build/checks/selftest_utilization.log | tee build/checks/selftest_utilization.out; grep -q '^MISS utilization_pct' build/checks/selftest_utilization.out
+	python3 scripts/reset_xcheck --selftest | tee build/checks/selftest_reset.out; grep -q '^UNKNOWN db_ready' build/checks/selftest_reset.out
+	python3 scripts/scan_shift_sim --selftest --work build/checks/scan_selftest | tee build/checks/selftest_scan.out; grep -q '^MISMATCH chain 0' build/checks/selftest_scan.out
