@@ -394,11 +394,12 @@ module rve_put_builder #(
   // have a place for it even if net_tx_ready stays low from here on.
   assign issue           = issue_active && (occupancy <= 3'd2 || (occupancy == 3'd3 && departs));
   assign issue_last_beat = issue_left == 5'd1;
-  assign next_put_take   = next_put_valid && !next_put_killed && ((!issue_active && next_put_aged) || (issue && issue_last_beat));
+  assign next_put_take   = next_put_valid && !next_put_killed
+                        && ((!issue_active && (next_put_aged || next_put_header[31])) || (issue && issue_last_beat));
 
-  // A put that starts on an idle stream waits one more cycle. The fill of the chunk after it posts a cycle late
-  // when the aligner's last line waits for the reader's bank, and the extra cycle keeps that from becoming a
-  // bubble in the middle of the message.
+  // A put that starts on an idle stream and is not its message's last waits one more cycle. The fill of the chunk
+  // after next posts a cycle late when the aligner's last line waits for the reader's bank, and the extra cycle
+  // keeps that from becoming a bubble in the middle of the message.
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       next_put_aged <= 1'b0;

@@ -796,7 +796,7 @@ module rve_write_engine (
   logic [5:0] done_ptr_next;
   logic       table_full_next;
   logic       room_next;
-  logic [3:0] read_beat_next;
+  logic       read_bank_next;
   logic       read_idle_next;
   logic [1:0] hold_free_next;
 
@@ -810,11 +810,11 @@ module rve_write_engine (
   // A held line is also written next cycle when the staging reader will be on the other bank, because the
   // reader alternates banks. Counting only empty lines here dropped ready for a cycle whenever the intake and
   // the reader ran in step on one bank.
-  assign read_beat_next = burst_start ? 4'd0 : read_beat + 4'(read_go);
+  assign read_bank_next = !burst_start && (read_beat[0] ^ read_go);
   assign read_idle_next = !burst_start && (!read_active || read_finish);
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_hold_free
-    assign hold_free_next[bank] = !hold_valid_next[bank] || read_idle_next || read_beat_next[0] != 1'(bank);
+    assign hold_free_next[bank] = !hold_valid_next[bank] || read_idle_next || read_bank_next != 1'(bank);
   end
 
   always_ff @(posedge core_clk) begin
