@@ -27,8 +27,14 @@ sets the message's bit in a 256-bit valid vector held in flops. For a transmit
 message it also passes the descriptor straight to the read engine, which loads
 it into a free window entry without waiting for the table read.
 
-The read engine holds ``WINDOW`` active transmit messages and picks among them
-round robin. For each message it walks the source in 512-byte chunks. Every
+The read engine holds ``WINDOW`` active transmit messages. It stays on one
+message until all of that message's reads are issued, and then moves to the
+next active message round robin. Moving on after every chunk looked fairer but
+left each part-read message holding one ready chunk that waited for its
+successor (put order needs chunks ``k`` and ``k+1``), which tied up half of the
+32 staging chunks and halved the port rate in the first bench runs. A long
+message therefore delays the reads of the messages behind it. For each message
+the engine walks the source in 512-byte chunks. Every
 chunk gets a chunk slot and a 16-line TX staging chunk, and its AXI read (ARID
 = slot) goes into the AR crossing towards the host domain. Read data comes
 back through the read FIFO into ``core_clk``. The aligner rotates each burst so
