@@ -78,6 +78,7 @@ module rve_write_engine (
   logic [5:0] request_ptr;
   logic [5:0] reply_ptr;
   logic [5:0] answered_ptr;
+  logic       sum_valid;
   logic [5:0] filled_ptr;
   logic [5:0] select_ptr;
   logic [5:0] issued_ptr;
@@ -312,16 +313,42 @@ module rve_write_engine (
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       reply_valid <= 1'b0;
+      sum_valid <= 1'b0;
       reply_ptr <= 6'd0;
       answered_ptr <= 6'd0;
     end else begin
       reply_valid <= lookup_resp_valid;
+      sum_valid <= reply_valid;
       reply_ptr <= reply_ptr + 6'(lookup_resp_valid);
-      answered_ptr <= answered_ptr + 6'(reply_valid);
+      answered_ptr <= answered_ptr + 6'(sum_valid);
     end
   end
 
-  assign lookup_line = reply_line + {39'd0, reply_chunk, 4'd0};
+  // chunk address, in two cycles
+  // The 59-bit add missed the core period by 270 ps at placement, so the low 20 bits are added first and the
+  // carry goes into the upper 39 bits on the next cycle.
+  logic [20:0] sum_low;
+  logic [38:0] sum_high;
+  logic        sum_hit;
+  logic [15:0] sum_tag;
+  logic        sum_clk;
+
+  rve_clock_gate u_sum_gate (
+    .clk         (core_clk),
+    .enable      (reply_valid),
+    .reset       (core_reset),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    sum_low <= {1'b0, reply_line[19:0]} + {1'b0, reply_chunk, 4'd0};
+    sum_high <= reply_line[58:20];
+    sum_hit <= reply_hit;
+    sum_tag <= reply_tag;
+  end
+
+  assign lookup_line = {sum_high + {38'd0, sum_low[20]}, sum_low[19:0]};
 
   // chunk selection
   logic        select_ready;
@@ -754,11 +781,11 @@ module rve_write_engine (
     .intake_gen           (port_hdr[30]),
     .intake_last          (port_hdr[31]),
     .intake_bytes         (port_hdr[41:32]),
-    .lookup_write         (reply_valid),
+    .lookup_write         (sum_valid),
     .lookup_entry         (answered_ptr[4:0]),
     .lookup_line          (lookup_line),
-    .lookup_tag           (reply_tag),
-    .lookup_hit           (reply_hit),
+    .lookup_tag           (sum_tag),
+    .lookup_hit           (sum_hit),
     .issue_write          (chunk_issue),
     .issue_write_entry    (sel_entry),
     .issue_two_bursts     (sel_split),

@@ -1,5 +1,4 @@
 // Models of the kit cells that the wrappers name, for the project's own simulations
-`timescale 1ns/1ps
 
 module ICGx1_ASAP7_75t_L (
   input  logic CLK,
