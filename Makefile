@@ -45,3 +45,7 @@ ci-flow: early check-floorplan
 # whole sign-off from a clean checkout
 signoff:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/tailwind_rve
+
+# the placed design and the flow's settings against the floorplan plan
+check-floorplan: place
+	CHECK_ODB=$(FLOW_RESULTS)/3_place.odb openroad -no_init -exit scripts/check_floorplan.tcl

@@ -1,0 +1,134 @@
+# Functional mode of tailwind_rve (ps, fF)
+
+# Clocks
+create_clock -name core_clk -period 1066.666 [get_ports core_clk]
+set_clock_uncertainty -setup 32 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+create_clock -name host_clk -period 1000 [get_ports host_clk]
+set_clock_uncertainty -setup 30 [get_clocks host_clk]
+set_clock_uncertainty -hold 8 [get_clocks host_clk]
+
+create_clock -name ring_clk -period 5000 [get_ports ring_clk]
+set_clock_uncertainty -setup 150 [get_clocks ring_clk]
+set_clock_uncertainty -hold 8 [get_clocks ring_clk]
+
+# Mode
+# This file is also the flow's SDC. flow/config.mk sets SCAN_EN_FREE, so that
+# in the flow scan_en stays free and the shift paths get hold repair too.
+if {![info exists ::env(SCAN_EN_FREE)]} {
+  # Functional mode holds scan enable low at every scan flop and clock gate
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# Boundary drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [get_ports axi_* -filter "direction == output"]
+set_load 10 [get_ports net_* -filter "direction == output"]
+set_load 6 [get_ports {db_* cq_* ring_out_*} -filter "direction == output"]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAM and register file views are typical only, so they get twice the cell derate
+set typical_only [get_lib_cells {*/fakeram_256x128 */fakeregfile_32x46 */fakeregfile_64x64}]
+set_timing_derate -early -cell_delay 0.90 $typical_only
+set_timing_derate -late -cell_delay 1.10 $typical_only
+
+# Port budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+
+# Host AXI, host_clk
+set outside [at_mean_arrival host_clk]
+set axi_inputs [get_ports axi_* -filter "direction == input"]
+set axi_outputs [get_ports axi_* -filter "direction == output"]
+set_input_delay {*}$outside -max 400 $axi_inputs
+set_input_delay {*}$outside -min 0 $axi_inputs
+set_output_delay {*}$outside -max 400 $axi_outputs
+set_output_delay {*}$outside -min 0 $axi_outputs
+
+# Put and acknowledgment streams, core_clk
+set outside [at_mean_arrival core_clk]
+set net_inputs [get_ports net_* -filter "direction == input"]
+set net_outputs [get_ports net_* -filter "direction == output"]
+set_input_delay {*}$outside -max 530 $net_inputs
+set_input_delay {*}$outside -min 0 $net_inputs
+set_output_delay {*}$outside -max 530 $net_outputs
+set_output_delay {*}$outside -min 0 $net_outputs
+
+# Doorbells and completions, core_clk
+set queue_inputs [get_ports {db_* cq_*} -filter "direction == input"]
+set queue_outputs [get_ports {db_* cq_*} -filter "direction == output"]
+set_input_delay {*}$outside -max 480 $queue_inputs
+set_input_delay {*}$outside -min 0 $queue_inputs
+set_output_delay {*}$outside -max 480 $queue_outputs
+set_output_delay {*}$outside -min 0 $queue_outputs
+
+# Register ring, ring_clk
+set outside [at_mean_arrival ring_clk]
+set_input_delay {*}$outside -max 2000 [get_ports ring_in_*]
+set_input_delay {*}$outside -min 0 [get_ports ring_in_*]
+set_output_delay {*}$outside -max 2000 [get_ports ring_out_*]
+set_output_delay {*}$outside -min 0 [get_ports ring_out_*]
+
+# Asynchronous resets
+# Each reset input gets its own domain's clock, and the bound further down
+# replaces the recovery and removal checks that this clock would give.
+set_input_delay 0 -clock core_clk [get_ports core_rst_n]
+set_input_delay 0 -clock host_clk [get_ports host_rst_n]
+set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
+
+# Resets assert at any time and release through two flops of their domain
+set reset_inputs [get_ports {core_rst_n host_rst_n ring_rst_n}]
+set_max_delay 800 -ignore_clock_latency -from $reset_inputs
+set_min_delay 0 -ignore_clock_latency -from $reset_inputs
+
+# Crossings
+# Every bound is a max delay without clock latency and a zero min delay, so
+# that hold stays checked. The 800 ps keep each bit of a crossing word within
+# one destination cycle of the others.
+
+# Gray pointers of the two-clock FIFOs change one bit per write or read
+set gray_inputs [get_pins -hierarchical *u_sync_*pointer*u_stage1/D]
+set_max_delay 800 -ignore_clock_latency -to $gray_inputs
+set_min_delay 0 -ignore_clock_latency -to $gray_inputs
+
+# Toggles, link phases and reset statuses are levels held for many cycles
+set level_inputs [get_pins -hierarchical *u_sync_*u_stage1/D -filter "full_name !~ *pointer*"]
+set_max_delay 800 -ignore_clock_latency -to $level_inputs
+set_min_delay 0 -ignore_clock_latency -to $level_inputs
+
+# Held words are read only after the far side has seen their pointer or toggle.
+# They are found by their launching clock, since a search from a clock and
+# through pins misses paths behind the clock gates.
+proc held_registers {clock} {
+  set found {}
+  foreach cell [all_registers -clock [get_clocks $clock] -cells] {
+    if {[string match *_held* [get_full_name $cell]]} {
+      lappend found $cell
+    }
+  }
+  return $found
+}
+
+# AR and AW requests wait in core_clk entries until host_clk sees the write pointer
+set core_held [held_registers core_clk]
+set_max_delay 800 -ignore_clock_latency -from $core_held -to [get_clocks host_clk]
+set_min_delay 0 -ignore_clock_latency -from $core_held -to [get_clocks host_clk]
+
+# B responses wait in host_clk entries until core_clk sees the write pointer
+set host_held [held_registers host_clk]
+set_max_delay 800 -ignore_clock_latency -from $host_held -to [get_clocks core_clk]
+set_min_delay 0 -ignore_clock_latency -from $host_held -to [get_clocks core_clk]
+
+# Configuration requests stay stable in ring_clk until core_clk sees the toggle
+set ring_held [held_registers ring_clk]
+set_max_delay 800 -ignore_clock_latency -from $ring_held -to [get_clocks core_clk]
+set_min_delay 0 -ignore_clock_latency -from $ring_held -to [get_clocks core_clk]
+
+# Configuration responses stay stable in core_clk until ring_clk sees the toggle
+set_max_delay 800 -ignore_clock_latency -from $core_held -to [get_clocks ring_clk]
+set_min_delay 0 -ignore_clock_latency -from $core_held -to [get_clocks ring_clk]
