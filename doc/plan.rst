@@ -279,7 +279,7 @@ order from the alloc events, which the read engine issues in chunk order per
 message. ``net_tx_ready`` goes straight to the load enable of the output
 register without a flop, because a transfer takes place when valid and ready
 are high at the pins. The put builder reads staging two cycles ahead and keeps
-a two-beat skid for the beats in flight when ready falls.
+a three-beat skid for the beats in flight when ready falls.
 
 After an abort the put builder discards every unsent chunk of the message,
 ready chunks before the failed one included. Sending an earlier chunk would

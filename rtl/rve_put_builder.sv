@@ -1,9 +1,10 @@
 // The put builder sends ready chunks from TX staging as puts on the net_tx_ stream, one line per cycle. Each
 // window entry keeps a list of its message's slots in allocation order, and the builder picks round robin among
 // messages whose head chunk may go, which needs the head and the chunk after it ready unless the head is last.
-// Staging is read two cycles ahead of the output register, and a two-beat skid takes the beats still in flight
-// when net_tx_ready falls. An abort empties the message's list and marks its other slots, which are then
-// discarded as they become ready.
+// Staging is read two cycles ahead of the output register, and a three-beat skid takes the beats still in flight
+// when net_tx_ready falls. The read issue looks only at registered occupancy, so the late net_tx_ready reaches
+// just the output register, the skid and the sent pulse. An abort empties the message's list and marks its other
+// slots, which are then discarded as they become ready.
 module rve_put_builder #(
   parameter int WINDOW = 16
 ) (
@@ -46,6 +47,7 @@ module rve_put_builder #(
 );
 
   localparam int EntryBits = $clog2(WINDOW);
+  localparam int SkidDepth = 3;
 
   // slot records
   logic [63:0] slot_ready;
@@ -381,18 +383,19 @@ module rve_put_builder #(
   logic [2:0]   occupancy;
   logic         departs;
 
-  logic         out_valid;
-  logic [299:0] out_beat;
-  logic [1:0]   skid_valid;
-  logic         read_valid;
-  logic         arrive_valid;
+  logic                 out_valid;
+  logic [299:0]         out_beat;
+  logic [SkidDepth-1:0] skid_valid;
+  logic                 read_valid;
+  logic                 arrive_valid;
 
   assign departs   = out_valid && net_tx_ready;
-  assign occupancy = 3'(out_valid) + 3'(skid_valid[0]) + 3'(skid_valid[1]) + 3'(read_valid) + 3'(arrive_valid);
+  assign occupancy = 3'(out_valid) + 3'($countones(skid_valid)) + 3'(read_valid) + 3'(arrive_valid);
 
-  // Every beat read now lands two cycles later, so the read waits until the output register and the skid will
-  // have a place for it even if net_tx_ready stays low from here on.
-  assign issue           = issue_active && (occupancy <= 3'd2 || (occupancy == 3'd3 && departs));
+  // Every beat read now lands two cycles later. A read is issued only while at most three beats are held or in
+  // flight, so the output register and the skid have a place for it even if net_tx_ready stays low from here
+  // on. The decision does not wait for this cycle's departure, which keeps the late ready off the issue path.
+  assign issue           = issue_active && occupancy <= 3'd3;
   assign issue_last_beat = issue_left == 5'd1;
   assign next_put_take   = next_put_valid && !next_put_killed
                         && ((!issue_active && (next_put_aged || next_put_header[31])) || (issue && issue_last_beat));
@@ -497,27 +500,32 @@ module rve_put_builder #(
   assign arrive_beat       = {arrive_eop, arrive_sop, arrive_header, stage_read_data};
 
   // skid and output register
-  logic [1:0][299:0] skid_beat;
-  logic              out_load;
-  logic              out_take;
-  logic [1:0]        skid_load;
-  logic              out_clk;
+  logic [SkidDepth-1:0][299:0] skid_beat;
+  logic [SkidDepth-1:0]        skid_above;
+  logic [SkidDepth-1:0]        skid_below;
+  logic [SkidDepth-1:0]        skid_load;
+  logic [SkidDepth-1:0]        skid_load_taken;
+  logic [SkidDepth-1:0]        skid_load_held;
+  logic                        out_load;
+  logic                        out_take;
+  logic                        out_clk;
 
-  assign out_load = !out_valid || net_tx_ready;
-  assign out_take = out_load && (skid_valid[0] || arrive_valid);
+  assign out_load   = !out_valid || net_tx_ready;
+  assign out_take   = out_load && (skid_valid[0] || arrive_valid);
+  assign skid_above = {1'b0, skid_valid[SkidDepth-1:1]};
+  assign skid_below = {skid_valid[SkidDepth-2:0], 1'b1};
 
+  // The skid fills from entry 0 up. When the output register takes entry 0 the rest moves down one place and an
+  // arriving beat joins behind them. When the register holds, an arriving beat goes to the first free entry. Both
+  // outcomes are formed from registers, and out_load only selects one, to keep the late ready shallow.
   always_comb begin
-    skid_load = 2'b00;
-    if (!skid_valid[0]) begin
-      skid_load[0] = !out_load && arrive_valid;
-    end else if (!skid_valid[1]) begin
-      skid_load[0] = out_load && arrive_valid;
-      skid_load[1] = !out_load && arrive_valid;
-    end else begin
-      skid_load[0] = out_load;
-      skid_load[1] = out_load && arrive_valid;
+    for (int index = 0; index < SkidDepth; index++) begin
+      skid_load_taken[index] = skid_valid[0] && (skid_above[index] || (skid_valid[index] && arrive_valid));
+      skid_load_held[index]  = arrive_valid && !skid_valid[index] && skid_below[index];
     end
   end
+
+  assign skid_load = out_load ? skid_load_taken : skid_load_held;
 
   rve_clock_gate u_out_gate (
     .clk         (core_clk),
@@ -531,7 +539,7 @@ module rve_put_builder #(
     out_beat <= skid_valid[0] ? skid_beat[0] : arrive_beat;
   end
 
-  for (genvar index = 0; index < 2; index++) begin : g_skid
+  for (genvar index = 0; index < SkidDepth; index++) begin : g_skid
     logic skid_clk;
 
     rve_clock_gate u_gate (
@@ -542,11 +550,11 @@ module rve_put_builder #(
       .gated_clk   (skid_clk)
     );
 
-    if (index == 0) begin : g_first
+    if (index < SkidDepth - 1) begin : g_inner
       always_ff @(posedge skid_clk) begin
-        skid_beat[index] <= skid_valid[1] ? skid_beat[1] : arrive_beat;
+        skid_beat[index] <= skid_above[index] ? skid_beat[index+1] : arrive_beat;
       end
-    end else begin : g_second
+    end else begin : g_top
       always_ff @(posedge skid_clk) begin
         skid_beat[index] <= arrive_beat;
       end
@@ -556,19 +564,12 @@ module rve_put_builder #(
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       out_valid  <= 1'b0;
-      skid_valid <= 2'b00;
+      skid_valid <= '0;
     end else begin
       if (out_load) begin
         out_valid <= skid_valid[0] || arrive_valid;
       end
-      case ({out_load, skid_valid})
-        3'b000:  skid_valid <= {1'b0, arrive_valid};
-        3'b001:  skid_valid <= {arrive_valid, 1'b1};
-        3'b100:  skid_valid <= 2'b00;
-        3'b101:  skid_valid <= {1'b0, arrive_valid};
-        3'b111:  skid_valid <= {arrive_valid, 1'b1};
-        default: skid_valid <= skid_valid;
-      endcase
+      skid_valid <= out_load ? skid_load_taken : skid_valid | skid_load_held;
     end
   end
 
