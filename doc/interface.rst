@@ -695,7 +695,9 @@ Completions
 
 The completion port carries transmit completions, receive completions and
 refusals. The order between completions of different messages is free, and a
-testbench matches them by ``dir``, ``msg`` and ``tag``. A refusal for a
+testbench matches them by ``dir``, ``msg`` and ``tag``. No kind of completion
+waits behind another indefinitely: refusals and transmit completions take turns
+when both wait, and so do transmit and receive completions. A refusal for a
 ``msg`` that is already valid carries the same ``msg`` as the message in
 progress, and is told apart by its status.
 

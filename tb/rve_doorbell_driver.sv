@@ -27,6 +27,7 @@ module rve_doorbell_driver (
   bit          cq_pending = 0;
   logic [63:0] cq_held = '0;
   int          cq_epoch = 0;
+  longint      cq_cycle = 0;
 
   initial begin
     db_valid = 0;
@@ -77,7 +78,12 @@ module rve_doorbell_driver (
       db_valid = 1;
       db_desc = current.desc;
     end
-    cq_ready = ($urandom_range(99, 0) < rve_scoreboard_pkg::board.settings.cq_ready_percent);
+    cq_cycle++;
+    if (rve_scoreboard_pkg::board.settings.cq_ready_period > 0) begin
+      cq_ready = (cq_cycle % rve_scoreboard_pkg::board.settings.cq_ready_period) == 0;
+    end else begin
+      cq_ready = ($urandom_range(99, 0) < rve_scoreboard_pkg::board.settings.cq_ready_percent);
+    end
   end
 
 endmodule

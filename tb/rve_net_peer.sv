@@ -68,6 +68,12 @@ module rve_net_peer (
   bit     hold_next_duplicate = 0;
   pending_ack_t held_duplicates[$];
 
+  // net_tx_ready held low after the first beat of a put on one slot
+  int     stall_slot = -1;
+  int     stall_cycles = 0;
+  int     stall_left = 0;
+  bit     stall_seen = 0;
+
   // receive puts
   rx_put_job    rx_current = null;
   int           rx_beat = 0;
@@ -230,6 +236,11 @@ module rve_net_peer (
         put_data.delete();
         put_first_cycle = cycle;
         put_epoch = rve_scoreboard_pkg::board.core_reset_epoch;
+        if (int'(put_header.slot) == stall_slot && !net_tx_eop) begin
+          stall_left = stall_cycles;
+          stall_slot = -1;
+          stall_seen = 1;
+        end
       end else if (!in_put) begin
         rve_scoreboard_pkg::board.error("put beat without net_tx_sop");
       end
@@ -318,6 +329,10 @@ module rve_net_peer (
       READY_RANDOM: net_tx_ready = ($urandom_range(99, 0) < settings.tx_ready_percent);
       default: net_tx_ready = 1;
     endcase
+    if (stall_left > 0) begin
+      net_tx_ready = 0;
+      stall_left--;
+    end
 
     // acknowledgments, out of order between slots and in order within one
     if (ack_taken) begin

@@ -3,7 +3,7 @@
 // Reference model of the engine at transaction level
 package rve_ref_model_pkg;
 
-  localparam int unsigned LINE_BYTES = 32;
+  localparam longint unsigned LINE_BYTES = 32;
   localparam int unsigned CHUNK_BYTES = 512;
   localparam longint unsigned PAGE_BYTES = 4096;
 
@@ -91,7 +91,7 @@ package rve_ref_model_pkg;
     function automatic logic [255:0] pattern(longint unsigned line);
       logic [255:0] data;
       for (int word = 0; word < 8; word++) begin
-        data[32*word +: 32] = hash_word(line * 8 + word);
+        data[32*word +: 32] = hash_word(line * 8 + longint'(word));
       end
       return data;
     endfunction
@@ -117,7 +117,7 @@ package rve_ref_model_pkg;
     function automatic logic [7:0] read_byte(longint unsigned addr);
       logic [255:0] data;
       data = read_line(addr >> 5);
-      return data[8*(addr & 31) +: 8];
+      return data[8*int'(addr & 31) +: 8];
     endfunction
   endclass
 
@@ -140,7 +140,7 @@ package rve_ref_model_pkg;
     endfunction
 
     function automatic int beat_count(int bytes);
-      return (bytes + LINE_BYTES - 1) / LINE_BYTES;
+      return (bytes + 31) / 32;
     endfunction
 
     // Split [start, start + 32 * beats) at 4 KB pages
@@ -169,7 +169,7 @@ package rve_ref_model_pkg;
       bytes = chunk_bytes(int'(desc.length), chunk);
       source = desc.addr + longint'(chunk) * CHUNK_BYTES;
       first_line = source & ~longint'(LINE_BYTES - 1);
-      end_line = (source + bytes + LINE_BYTES - 1) & ~longint'(LINE_BYTES - 1);
+      end_line = (source + longint'(bytes) + LINE_BYTES - 1) & ~longint'(LINE_BYTES - 1);
       split_at_pages(first_line, int'((end_line - first_line) / LINE_BYTES), bursts);
     endfunction
 
@@ -194,7 +194,7 @@ package rve_ref_model_pkg;
         beat = '0;
         for (int i = 0; i < 32; i++) begin
           if (32 * j + i < bytes) begin
-            beat[8*i +: 8] = memory.read_byte(source + 32 * j + i);
+            beat[8*i +: 8] = memory.read_byte(source + longint'(32 * j + i));
           end
         end
         beats.push_back(beat);

@@ -60,6 +60,7 @@ package rve_scoreboard_pkg;
 
     // software side
     int  cq_ready_percent;
+    int  cq_ready_period;
 
     function new();
       read_latency_ns = 400.0;
@@ -85,6 +86,7 @@ package rve_scoreboard_pkg;
       rx_valid_percent = 100;
       rx_ack_ready_percent = 100;
       cq_ready_percent = 100;
+      cq_ready_period = 0;
     endfunction
   endclass
 
@@ -739,12 +741,16 @@ package rve_scoreboard_pkg;
       note($sformatf("write 0x%016h beats %0d", addr, beats));
       record = null;
       if (write_expect.exists(addr)) begin
-        foreach (write_expect[addr][i]) begin
-          if (!write_expect[addr][i].received && write_expect[addr][i].burst.beats == beats) begin
-            record = write_expect[addr][i];
-            write_expect[addr].delete(i);
-            break;
+        int found;
+        found = -1;
+        for (int i = 0; i < write_expect[addr].size(); i++) begin
+          if (found < 0 && !write_expect[addr][i].received && write_expect[addr][i].burst.beats == beats) begin
+            found = i;
           end
+        end
+        if (found >= 0) begin
+          record = write_expect[addr][found];
+          write_expect[addr].delete(found);
         end
       end
       if (record == null) begin

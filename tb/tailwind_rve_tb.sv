@@ -860,6 +860,119 @@ module tailwind_rve_tb;
     wait_quiet(10000.0);
     board.settings.read_error_addr.delete();
 
+    // abort while the put of an earlier chunk is held at the port
+    // Acknowledgments are held, so chunk k of the message takes slot k. The put on slot 60 stalls after its
+    // first beat, and chunk 62 fails during the stall, later than chunk 61 lands. The put must still finish.
+    begin
+      doorbell_item long_failed;
+      realtime start;
+      source = tx_region(next_msg) + 64'h0000_0000_0020_0000;
+      board.settings.read_error_addr.push_back(source + 62 * 512);
+      board.settings.slow_read_addr.push_back(source + 62 * 512);
+      board.settings.slow_read_extra_ns = 800.0;
+      u_peer.hold_acks = 1;
+      u_peer.stall_seen = 0;
+      u_peer.stall_cycles = 1500;
+      u_peer.stall_slot = 60;
+      long_failed = post_tx(source, 63 * 512);
+      start = $realtime;
+      while (!u_peer.stall_seen && $realtime < start + 20000.0) begin
+        @(posedge core_clk);
+      end
+      if (!u_peer.stall_seen) begin
+        board.error("bench: no put on slot 60 to hold");
+      end
+      while (u_peer.stall_left > 0) begin
+        @(posedge core_clk);
+      end
+      repeat (50) @(posedge core_clk);
+      u_peer.stall_slot = -1;
+      u_peer.hold_acks = 0;
+      wait_quiet(20000.0);
+      if (long_failed.record == null || long_failed.record.completion_status != STATUS_HOST_ERROR) begin
+        board.error("message aborted behind a held put did not end with status 1");
+      end
+      board.settings.read_error_addr.delete();
+      board.settings.slow_read_addr.delete();
+      board.settings.slow_read_extra_ns = 0;
+    end
+
+    // transmit completion while refused doorbells stream in
+    // Refusals share the transmit completion path, and the completion must not wait for the end of the stream.
+    // cq_ready is high one cycle in six, so a refusal is always waiting when the path frees.
+    begin
+      doorbell_item sent;
+      doorbell_item stream[$];
+      realtime start;
+      board.settings.ack_delay_min = 1;
+      board.settings.ack_delay_max = 1;
+      u_peer.hold_acks = 1;
+      sent = post_tx(tx_region(next_msg) + 64'h0000_0000_0000_0080, 512);
+      start = $realtime;
+      while ((sent.record == null || sent.record.last_put_cycle < 0) && $realtime < start + 5000.0) begin
+        @(posedge core_clk);
+      end
+      board.settings.cq_ready_period = 6;
+      for (int i = 0; i < 40; i++) begin
+        stream.push_back(post_tx(tx_region(next_msg), 0));
+      end
+      wait_transferred(stream[3], 2000.0);
+      u_peer.hold_acks = 0;
+      wait_item(sent, 5000.0);
+      board.settings.cq_ready_period = 0;
+      if (stream[stream.size() - 1].finished()) begin
+        board.error($sformatf("transmit completion of msg %0d held behind %0d refused doorbells", sent.desc.msg,
+                              stream.size()));
+      end
+      wait_quiet(10000.0);
+      board.settings.ack_delay_min = 8;
+      board.settings.ack_delay_max = 200;
+    end
+
+    // write responses that queue while dropped puts are skipped, one of them an error
+    // A full chunk is followed by dropped puts and three one-beat chunks, so the three write responses come
+    // back to back while the engine steps over the dropped puts.
+    for (int variant = 0; variant < 6; variant++) begin
+      int dropped;
+      int failing;
+      doorbell_item first;
+      doorbell_item one_beat[3];
+      longint unsigned one_beat_buffer[3];
+      rx_put_job jobs[$];
+      first = post_rx(rx_region(next_msg), 512);
+      jobs.push_back(first.puts[0]);
+      first.puts.delete();
+      for (int i = 0; i < 3; i++) begin
+        one_beat_buffer[i] = rx_region(next_msg);
+        one_beat[i] = post_rx(one_beat_buffer[i], 32);
+        one_beat[i].puts.delete();
+      end
+      dropped = 3 + variant / 2;
+      failing = 1 + variant % 2;
+      board.settings.write_error_addr.push_back(one_beat_buffer[failing]);
+      wait_transferred(one_beat[2], 2000.0);
+      repeat (12) @(posedge core_clk);
+      for (int i = 0; i < dropped; i++) begin
+        jobs.push_back(make_rx_put(allocate_msg(), 0, 32, 1));
+      end
+      for (int i = 0; i < 3; i++) begin
+        jobs.push_back(make_rx_put(int'(one_beat[i].desc.msg), 0, 32, 1));
+      end
+      foreach (jobs[i]) begin
+        jobs[i].not_before = $realtime;
+        rx_jobs.push_back(jobs[i]);
+      end
+      wait_quiet(10000.0);
+      for (int i = 0; i < 3; i++) begin
+        if (one_beat[i].record == null || one_beat[i].record.completion_status != (i == failing ? STATUS_HOST_ERROR : STATUS_OK)) begin
+          board.error($sformatf("one-beat receive message %0d behind %0d dropped puts ended with the wrong status", i,
+                                dropped));
+        end
+      end
+      board.settings.write_error_addr.delete();
+    end
+    ring_clear_errors(4'b1010);
+
     // a change of RID inside a burst, after which the two messages involved are undefined
     board.settings.read_latency_ns = 300.0;
     board.settings.r_interleave_once = 1;
@@ -972,6 +1085,38 @@ module tailwind_rve_tb;
       u_ring.expect_read(REG_CONTROL, 32'h0000_0003);
     end
 
+    // frames that arrive while the node sends its own response
+    // The gap after the request steps one cycle at a time, so one of the frames reaches the node in the cycle
+    // in which its response header leaves and has to wait in the forwarding queue.
+    for (int gap = 2; gap < 40; gap++) begin
+      logic [31:0] header;
+      logic [31:0] data;
+      ring_frame_t frame;
+      bit ok;
+      header = u_ring.header_of(0, REG_ID, 0);
+      if (gap % 2 == 0) begin
+        frame.header = u_ring.header_of(gap % 4 == 0, 'h100 + 4 * gap, 2);
+      end else begin
+        frame.header = u_ring.header_of(1, 'h200 + 4 * gap, 0) | 32'h4000_0000;
+      end
+      frame.data = 32'hA5C3_0000 | 32'(gap);
+      u_ring.send_frame(header, 32'h0);
+      u_ring.transfers++;
+      repeat (gap) @(negedge ring_clk);
+      u_ring.send_frame_now(frame.header, frame.data);
+      if (gap % 2 == 0) begin
+        frame.header = u_ring.header_of(gap % 4 == 0, 'h100 + 4 * gap, 1);
+      end
+      u_ring.forwards_expected.push_back(frame);
+      u_ring.wait_response(header, data, ok, 40);
+      if (!ok) begin
+        board.error($sformatf("ring: no response to a read of ID with a frame %0d cycles behind it", gap));
+      end else if (data != 32'h5256_0100) begin
+        board.error($sformatf("ring: ID reads 0x%08h with a frame %0d cycles behind the request", data, gap));
+      end
+      u_ring.drain(12);
+    end
+
     // ERRORS set by hardware, cleared by a write
     send_stray_put(77, 64);
     wait_quiet(5000.0);
@@ -1081,6 +1226,42 @@ module tailwind_rve_tb;
     end
     u_ring.expect_read(REG_AXI_ATTR, 32'h0000_0303);
     u_ring.expect_read(REG_CONTROL, 32'h0000_0003);
+
+    // core reset while the host still owes read data and write responses
+    // The host side drains what it owes before the crossings are cleared, so the link, and with it db_ready,
+    // comes back only after the host memory has nothing outstanding.
+    begin
+      realtime start;
+      board.settings.read_latency_ns = 1500.0;
+      board.settings.write_latency_ns = 1500.0;
+      for (int i = 0; i < 3; i++) begin
+        void'(post_tx(tx_region(next_msg) + 64'($urandom_range(4095, 0)), 4096));
+      end
+      for (int i = 0; i < 2; i++) begin
+        void'(post_rx(rx_region(next_msg), 2048));
+      end
+      #1000;
+      if (u_host.idle()) begin
+        board.error("bench: nothing outstanding at the host for the second core reset");
+      end
+      assert_core_reset();
+      release_core_reset(60);
+      repeat (2) @(posedge core_clk);
+      start = $realtime;
+      while (db_ready !== 1 && $realtime < start + 10000.0) begin
+        @(posedge core_clk);
+      end
+      if (db_ready !== 1) begin
+        board.error("db_ready low 10 us after the second core reset");
+      end else if (!u_host.idle()) begin
+        board.error("host link up after a core reset while the host still owed read data or write responses");
+      end
+      #300;
+      board.core_reset_released();
+      board.settings.read_latency_ns = 300.0;
+      board.settings.write_latency_ns = 150.0;
+      wait_quiet(40000.0);
+    end
 
     // normal traffic afterwards
     post_mixed(8, 6000);
