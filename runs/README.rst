@@ -40,3 +40,13 @@ stage did not produce that figure.
      - \-
      - 80,947
      - 10,750
+   * - `place_w8 <place_w8.rst>`_
+     - 6c18c4b
+     - detailed placement
+     - +12.8
+     - 0
+     - -5.7 (reset bounds)
+     - \-
+     - \-
+     - 81,341
+     - 12,301

@@ -9,31 +9,33 @@ is `tailwind_rve`, one flat hard block on ASAP7 with 22 SRAM macros, built with 
 
 ![Placed layout](doc/layout_placed.png)
 
-The picture is the placed database of run `place_w8` (see `runs/`), commit given there.
+The picture is the placed database of run `place_w8` (`runs/place_w8.rst`, RTL of commit 6c18c4b): the twelve FIFO
+register files in a row under the AXI pins, the TX and RX staging pairs, the message table and chunk-state macro at
+the west, and the keep-out in the north-east corner.
 
 ## Status
 
 The design is **not signed off**. The RTL, the testbench, the constraints and the flow through global placement
-exist; scan stitching, clock trees, routing and GDS do not yet. Every open item is listed below and, for the
-checks that the sign-off command makes, in `signoff/pending`.
+exist, and the bench, coverage and mutants pass. Scan stitching, clock trees, routing and GDS do not exist yet, so
+no whole sign-off run has been made. Every open item is in the table below.
 
 ## Targets and measured results
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| 64 KB message drain, first to last put beat | at most 2,048 core cycles | 2,048 (`bench_drain_cycles`) | bench `test=workload`, see table below |
+| 64 KB message drain, first to last put beat | at most 2,048 core cycles | 2,048 (`bench_drain_cycles`); 52 cycles from first read data to first put beat | sign-off `bench`, f05beb0 |
 | Line rate at port rate, unaligned 16 KB messages, 500 ns latency | no put bubble beyond the ready pattern | 0 bubbles in 24,576 beats | bench `test=workload` |
 | Doorbell to first read request | at most 8 core cycles | at the pins at most 9.28 ns, against 12.53 ns (8 core cycles plus 4 host cycles for the crossing and the AR port register) | bench, seven runs |
-| Size | about 50,000 cells, WINDOW 8 to 24 | 80,947 cells at synthesis with WINDOW 8 (the smallest accepted); planned size corrected | `runs/first_synthesis.rst` |
-| Starting utilization | 52% | see `runs/` | placement run |
-| Setup at SS, 0.63 V, 100 C, 5% OCV | WNS >= 0 | open: placement only | `runs/` |
+| Size | about 50,000 cells, WINDOW 8 to 24 | 81,858 at synthesis and 81,341 placed with WINDOW 8, the smallest accepted; the planned size is corrected, not met | `first_synthesis`, `place_w8` |
+| Starting utilization | 52% | 51.6% at placement (core less keep-out) | `place_w8`, 6c18c4b |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | WNS >= 0 | placement, ideal clocks: core +12.8 ps, host +36.4 ps, ring +2,713 ps; not yet after the tree or routing | `place_w8`, 6c18c4b |
 | Hold at SS, TT and FF | WNS >= 0 | not yet measured after the tree | - |
 | Skew / insertion per domain, functional mode | 80 ps / 350 ps | not yet built | - |
 | Hold buffers | under 10% of standard-cell area | not yet built | - |
 | SLVT share | at most 32% of cells | not yet measured on a routed design | - |
 | Static IR drop | within 2% per rail | not yet measured | - |
-| Mutants caught | 85% over all modules, 70% in control logic | 25 of 30 (83%), control passes | sign-off `mutants` |
-| Coverage | 90% of lines and branches | 99.2% lines, 97.5% branches | sign-off `coverage` |
+| Mutants caught | 85% over all modules, 70% in control logic | 27 of 30 (90%); control logic passes | sign-off `mutants`, f05beb0 |
+| Coverage | 90% of lines and branches | 99.2% lines, 97.5% branches | sign-off `coverage`, e160c92 |
 
 ## Building and testing
 
