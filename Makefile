@@ -38,7 +38,7 @@ early: place
 	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb -j $(SIGNOFF_CORES) --out build/signoff/early
 
 # CI: function checks, then the flow through global placement
-ci: bench mutants reset-xcheck ci-flow
+ci: bench mutants coverage reset-xcheck ci-flow
 
 ci-flow: early check-floorplan
 
