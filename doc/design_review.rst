@@ -7,7 +7,11 @@ who had no part in it and were given only the requirements and the plan. They
 worked concrete cases through it and reported only faults they could show.
 The plan carries every fix below, as later refined by the model checking
 (the plan, section Model checking). The last column names the test or run
-that is to cover each finding. No testbench run has been made yet.
+that covers each finding. At commit f05beb0 every testbench run named below
+passes in the sign-off bench check, the floorplan check passes on the placed
+database of run place_w8, and the first synthesis is recorded in the runs
+folder. The clock tree script has not run yet, since no tree has been built
+for sign-off.
 
 .. list-table::
    :header-rows: 1
