@@ -89,7 +89,7 @@ var
   host_resets_left: 0..HOST_RESETS;
   core_resets_left: 0..CORE_RESETS;
 
--- helpers
+-- functions
 
 function FreeStages(): 0..NSTAGE;
 var n: 0..NSTAGE;
