@@ -42,9 +42,11 @@ ci: bench mutants coverage reset-xcheck ci-flow
 
 ci-flow: early check-floorplan
 
-# whole sign-off from a clean checkout
-signoff:
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/tailwind_rve
+# whole sign-off from a clean checkout: the flow to GDS, the command, then the project's own scripts
+signoff: final
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/tailwind_rve; verdict=$$?; \
+	$(MAKE) checks; checks=$$?; \
+	exit $$((verdict | checks))
 
 # the placed design and the flow's settings against the floorplan plan
 check-floorplan: place

@@ -43,6 +43,26 @@ export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = scripts/pdn.tcl
 
+# Placement
+# Chains are stitched by location once the cells have their global places,
+# so that resizing buffers the long scan nets and legalization takes in the
+# lockup latches.
+export POST_GLOBAL_PLACE_TCL = scripts/scan_stitch.tcl
+
+# Clock tree
+export LAYER_PARASITICS_FILE = flow/wire_rc.tcl
+export PRE_CTS_TCL = flow/pre_cts.tcl
+export POST_CTS_TCL = flow/post_cts.tcl
+
+# Port budgets count from the built tree, so timing is repaired only after
+# flow/post_cts.tcl has read the SDC again. ORFS unsets SDC_FILE after
+# synthesis, hence a name of our own for it.
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC_FILE = constraints/func.sdc
+
+# Timing repair, after the tree and at global routing
+export HOLD_SLACK_MARGIN = 10
+
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

@@ -1,4 +1,4 @@
-# Flow targets for the top Makefile: ORFS through global placement
+# Flow targets for the top Makefile: ORFS from synthesis to GDS
 
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK ?= build/flow
@@ -19,26 +19,57 @@ FLOW_SOURCES = $(wildcard rtl/*.sv) flow/config.mk constraints/func.sdc
 FLOORPLAN_SCRIPTS = flow/footprint.tcl scripts/outline.tcl scripts/keepout.tcl \
 	scripts/place_pins.tcl scripts/place_macros.tcl scripts/pdn.tcl
 
-.PHONY: synth floorplan place clean-flow
+.PHONY: synth floorplan place cts route final clean-flow FORCE
+
+# A stage is redone when the content of its own inputs changes, not their
+# dates. Each stage depends on a checksum file that is rewritten only when
+# the checksum differs.
+FLOW_STAMPS = $(FLOW_WORK)/stamps
+flow_stamp = mkdir -p $(FLOW_STAMPS); sha1sum $(1) > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FLOW_STAMPS)/synth.sha1: FORCE
+	@$(call flow_stamp,$(sort $(FLOW_SOURCES)) scripts/scan_replace.tcl flow/scan_replace.tcl)
+
+$(FLOW_STAMPS)/floorplan.sha1: FORCE
+	@$(call flow_stamp,$(FLOORPLAN_SCRIPTS))
+
+$(FLOW_STAMPS)/place.sha1: FORCE
+	@$(call flow_stamp,scripts/scan_stitch.tcl)
+
+$(FLOW_STAMPS)/cts.sha1: FORCE
+	@$(call flow_stamp,flow/wire_rc.tcl flow/pre_cts.tcl flow/post_cts.tcl)
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.odb
+cts: $(FLOW_RESULTS)/4_cts.odb
+route: $(FLOW_RESULTS)/5_route.odb
+final: $(FLOW_RESULTS)/6_final.gds
 
 # The scan flops are swapped in right after synthesis. Swapped later, in a
 # session that has read the SDC, the exceptions would lose their pins. The
 # later stages run by their do- targets, because ORFS's own dependencies
 # would synthesize again without the swap.
-$(FLOW_RESULTS)/1_synth.odb: $(FLOW_SOURCES) scripts/scan_replace.tcl flow/scan_replace.tcl
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth.sha1
 	$(ORFS) synth
 	SCAN_DB=$@ openroad -no_init -exit flow/scan_replace.tcl
 	touch -r $@ $(FLOW_RESULTS)/1_synth.sdc
 
-$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOORPLAN_SCRIPTS)
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_STAMPS)/floorplan.sha1
 	$(ORFS) do-floorplan
 
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_STAMPS)/place.sha1
 	$(ORFS) do-place
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts.sha1
+	$(ORFS) do-cts
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb
+	$(ORFS) do-route
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
+	$(ORFS) do-finish
+	$(ORFS) do-gds
 
 clean-flow:
 	rm -rf $(FLOW_WORK)

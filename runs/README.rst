@@ -50,3 +50,13 @@ stage did not produce that figure.
      - \-
      - 81,341
      - 12,301
+   * - `backend_trial <backend_trial.rst>`_
+     - 6c18c4b
+     - global route (detailed route stopped)
+     - +0.035
+     - 0
+     - -137.6 (not repaired)
+     - 0
+     - \-
+     - 84,707
+     - 13,402

@@ -38,8 +38,9 @@ tables are the largest flop groups.
 
 We set WINDOW to 8, the value that comes nearest the planned size. The planned
 size is corrected to about 81,000 cells at synthesis rather than padding or
-cutting the design. A run at WINDOW 24 was started and had not finished its
-FSM extraction after 10 minutes, so that point was not measured.
+cutting the design. A run at WINDOW 24 was started and was still in FSM
+extraction, holding 19 GB, three and a half hours later, when it was stopped,
+so that point was not measured.
 
 Open: the standard-cell area is 20% above the plan's 9,000 um2, which moves
 the outline at RTL freeze.

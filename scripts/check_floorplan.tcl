@@ -352,6 +352,102 @@ run_item scan_flops {
       [expr {[llength $plain] ? ", first [lindex $plain 0]" : ""}]]
 }
 
+# Scan chains
+# Each chain is followed from its scan_in port through buffers, inverters
+# and lockup latches to the next scan input, until it reaches a scan_out port.
+proc scan_stops {net} {
+  set stops {}
+  set pending [list $net]
+  set seen {}
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach port [$net getBTerms] {
+      if {[string match scan_out* [$port getName]]} {
+        lappend stops [list port [$port getName]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match SDFH* $master] && $pin eq "SI"} {
+        lappend stops [list flop $inst]
+      } elseif {[string match DLL* $master] && $pin eq "D"} {
+        lappend pending [[$inst findITerm Q] getNet]
+      } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master] && $pin eq "A"} {
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $stops
+}
+
+run_item chains {
+  set problems {}
+  set lengths {}
+  set on_chain {}
+  set outputs {}
+  foreach port [$block getBTerms] {
+    if {![regexp {^scan_in\[(\d+)\]$} [$port getName] -> index]} {
+      continue
+    }
+    set net [$port getNet]
+    set length 0
+    while {1} {
+      set stops [scan_stops $net]
+      if {[llength $stops] != 1} {
+        lappend problems "chain $index has [llength $stops] scan paths after $length flops"
+        break
+      }
+      lassign [lindex $stops 0] kind target
+      if {$kind eq "port"} {
+        lappend outputs $target
+        if {$length && [string match *u_sync_*u_stage1 $last_name]} {
+          lappend problems "chain $index ends on $last_name"
+        }
+        break
+      }
+      set last_name [$target getName]
+      if {[dict exists $on_chain $last_name]} {
+        lappend problems "$last_name is reached twice"
+        break
+      }
+      dict set on_chain $last_name 1
+      incr length
+      set net [[$target findITerm QN] getNet]
+    }
+    lappend lengths $length
+  }
+  set scan_total 0
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      incr scan_total
+      if {![dict exists $on_chain [$inst getName]]} {
+        lappend problems "[$inst getName] is on no chain"
+      }
+    }
+  }
+  if {[llength $lengths] != 16} {
+    lappend problems "[llength $lengths] scan_in ports, expected 16"
+  }
+  if {[llength [lsort -unique $outputs]] != [llength $outputs]} {
+    lappend problems "two chains end at one scan_out port"
+  }
+  set shortest [expr {[llength $lengths] ? [tcl::mathfunc::min {*}$lengths] : 0}]
+  set longest [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] : 0}]
+  if {$longest - $shortest > 1} {
+    lappend problems "lengths $shortest to $longest"
+  }
+  report_item chains [expr {![llength $problems]}] \
+    [format "%d chains of %d to %d flops, %d of %d scan flops on them%s" [llength $lengths] $shortest $longest \
+      [dict size $on_chain] $scan_total [expr {[llength $problems] ? ", [llength $problems] problems, first [lindex $problems 0]" : ""}]]
+}
+
 # Routing layers, in the flow's settings and in the database
 run_item routing_layers {
   set handle [open $config_file]

@@ -16,8 +16,10 @@ the west, and the keep-out in the north-east corner.
 ## Status
 
 The design is **not signed off**. The RTL, the testbench, the constraints and the flow through global placement
-exist, and the bench, coverage and mutants pass. Scan stitching, clock trees, routing and GDS do not exist yet, so
-no whole sign-off run has been made. Every open item is in the table below.
+exist, and the bench, coverage and mutants pass. A first pass past placement (`runs/backend_trial.rst`) stitched
+the scan chains and reached global routing with no overflow, but its clock trees miss the skew and insertion limits
+by a wide margin, hold was not repaired and detailed routing did not finish. No GDS exists and no whole sign-off run
+has been made. Every open item is in the table below.
 
 ## Targets and measured results
 
@@ -29,9 +31,11 @@ no whole sign-off run has been made. Every open item is in the table below.
 | Size | about 50,000 cells, WINDOW 8 to 24 | 81,858 at synthesis and 81,341 placed with WINDOW 8, the smallest accepted; the planned size is corrected, not met | `first_synthesis`, `place_w8` |
 | Starting utilization | 52% | 51.6% at placement (core less keep-out) | `place_w8`, 6c18c4b |
 | Setup at SS, 0.63 V, 100 C, 5% OCV | WNS >= 0 | placement, ideal clocks: core +12.8 ps, host +36.4 ps, ring +2,713 ps; not yet after the tree or routing | `place_w8`, 6c18c4b |
-| Hold at SS, TT and FF | WNS >= 0 | not yet measured after the tree | - |
-| Skew / insertion per domain, functional mode | 80 ps / 350 ps | not yet built | - |
-| Hold buffers | under 10% of standard-cell area | not yet built | - |
+| Hold at SS, TT and FF | WNS >= 0 | -137.6 ps at FF after the tree, not repaired (repair did not converge on this tree) | `backend_trial`, 6c18c4b |
+| Skew / insertion per domain, functional mode | 80 ps / 350 ps | missed: core 230 ps / 714 ps, host 104 ps / 439 ps, ring 5 ps / 325 ps at SS | `backend_trial`, 6c18c4b |
+| Global routing | no overflow, M1 to M7 for signals | 0 overflow, signals on M2 to M7 | `backend_trial`, 6c18c4b |
+| Clock-domain crossings, structure | every crossing listed and of its scheme | sign-off `crossings` and `structure` pass on the database after the tree | `backend_trial`, 6c18c4b |
+| Hold buffers | under 10% of standard-cell area | not measured; hold repair has not run to the end | - |
 | SLVT share | at most 32% of cells | not yet measured on a routed design | - |
 | Static IR drop | within 2% per rail | not yet measured | - |
 | Mutants caught | 85% over all modules, 70% in control logic | 27 of 30 (90%); control logic passes | sign-off `mutants`, f05beb0 |
