@@ -61,12 +61,13 @@ floorplan check. Other targets:
 | `make bench` | the testbench on the RTL through the sign-off command |
 | `make mutants`, `make coverage` | those sign-off checks alone |
 | `make model` | the two Murphi models (outside CI) |
-| `make synth`, `make floorplan`, `make place` | the flow stages into `build/flow` |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow stages into `build/flow`; each is redone when the content of its inputs changes |
 | `make check-floorplan` | the placed design against the floorplan plan |
 | `make checks-selftest` | each of the project's own measurement scripts on its own bad input |
-| `make signoff` | the whole sign-off run |
+| `make signoff` | the flow to GDS, the whole sign-off run and the project's own scripts (not yet run to the end) |
 
-`build/` may be a link to a folder elsewhere; every result is rebuilt from the committed files.
+`build/` may be a link to a folder elsewhere; every result is rebuilt from the committed files. Open misses of the
+project's own scripts stand in `signoff/pending` with their figures.
 
 ## Documents
 
