@@ -19,7 +19,8 @@ The design is **not signed off**. The RTL, the testbench, the constraints and th
 exist, and the bench, coverage and mutants pass. A first pass past placement (`runs/backend_trial.rst`) stitched
 the scan chains and reached global routing with no overflow, but its clock trees miss the skew and insertion limits
 by a wide margin, hold was not repaired and detailed routing did not finish. No GDS exists and no whole sign-off run
-has been made. Every open item is in the table below.
+has been made. Every open item is in the table below. The functional-mode budgets of the scan pins, which reach
+flops once the chains are stitched, are not written yet; the early sign-off run shows them open.
 
 ## Targets and measured results
 
