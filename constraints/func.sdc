@@ -14,10 +14,11 @@ set_clock_uncertainty -setup 150 [get_clocks ring_clk]
 set_clock_uncertainty -hold 8 [get_clocks ring_clk]
 
 # Mode
-# This file is also the flow's SDC. flow/config.mk sets SCAN_EN_FREE, so that
-# in the flow scan_en stays free and the shift paths get hold repair too.
+# Functional mode holds scan enable low at every scan flop and clock gate.
+# The flow reads this file through constraints/flow.sdc with SCAN_EN_FREE
+# set and leaves scan_en free, because OpenSTA passes no edge through a clock
+# gate whose SE is held, and the gated registers would go untimed in shift.
 if {![info exists ::env(SCAN_EN_FREE)]} {
-  # Functional mode holds scan enable low at every scan flop and clock gate
   set_case_analysis 0 [get_ports scan_en]
 }
 
@@ -176,4 +177,13 @@ foreach port [get_ports -quiet scan_out*] {
   set outside [at_mean_arrival [chain_end_clock $port]]
   set_output_delay {*}$outside -max 400 $port
   set_output_delay {*}$outside -min 0 $port
+}
+
+# Lockup latches
+# A lockup latch drives only the scan input of the next segment of its chain,
+# in another domain, and functional mode never selects a scan input. Its
+# paths under the functional clocks are false. They are timed in shift mode.
+set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
+if {[llength $lockup_outputs]} {
+  set_false_path -from [get_clocks {core_clk host_clk ring_clk}] -through $lockup_outputs
 }

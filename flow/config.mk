@@ -9,8 +9,8 @@ export VERILOG_FILES = $(sort $(wildcard rtl/*.sv))
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = constraints/func.sdc
 
-# The flow reads func.sdc with scan_en free, so that shift paths get hold
-# repair too. Sign-off holds scan_en in each mode by case analysis.
+# Up to placement the flow reads func.sdc with scan_en free. Sign-off holds
+# scan_en in each mode by case analysis.
 export SCAN_EN_FREE = 1
 
 # SRAM and register file views from the platform
@@ -63,10 +63,11 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 export POST_CTS_TCL = flow/post_cts.tcl
 
 # Port budgets count from the built tree, so timing is repaired only after
-# flow/post_cts.tcl has read the SDC again. ORFS unsets SDC_FILE after
+# flow/post_cts.tcl has read the constraints again, from then on with the
+# shift clock beside the functional ones. ORFS unsets SDC_FILE after
 # synthesis, hence a name of our own for it.
 export SKIP_CTS_REPAIR_TIMING = 1
-export FLOW_SDC_FILE = constraints/func.sdc
+export FLOW_SDC_FILE = constraints/flow.sdc
 
 # Timing repair, after the tree and at global routing
 export HOLD_SLACK_MARGIN = 10

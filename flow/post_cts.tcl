@@ -104,12 +104,6 @@ detailed_placement
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
-
-# Lockup latches pass data between domains only in shift mode, where one
-# clock drives all three trees. Under the functional clocks their paths into
-# the next domain are neither setup nor hold paths, and repair would chase
-# them.
-set_false_path -from [get_cells scan_lockup_*]
 estimate_parasitics -placement
 
 # One insertion target
