@@ -112,3 +112,10 @@ macro_mw.fakeregfile_64x64 = 1.0
 [[goal]]
 figure = "bench_drain_cycles"
 max = 2048
+
+# outline at RTL freeze: 336.96 x 168.48 um, the 2:1 die that the
+# specification's 52% starting utilization gives to 12,402 um2 of standard
+# cells and 14,100 um2 of macros over the core less the keep-out
+[[goal]]
+figure = "die_area_um2"
+max = 56772
