@@ -1,9 +1,11 @@
--- Transmit chunk protocol at two chunk slots, two staging chunks and two messages of two chunks.
+-- Transmit chunk protocol at two chunk slots, two staging chunks and two messages of two chunks,
+-- with the peer's receive messages of the same numbers.
 -- Leaves out: the acknowledgment error bit (it frees a slot like a good acknowledgment), more
--- than HOST_RESETS host resets and CORE_RESETS core resets, and any choice of slot or staging
--- chunk other than the lowest free one. The peer holds at most ACK_DEPTH undelivered
--- acknowledgments per slot and a further send waits; with three, a stale duplicate kept across
--- a core reset frees a live chunk.
+-- than HOST_RESETS host resets, CORE_RESETS core resets and PEER_RESETS resets of the peer, and
+-- any choice of slot or staging chunk other than the lowest free one. The peer holds at most
+-- ACK_DEPTH undelivered acknowledgments per slot and a further send waits; with three, a stale
+-- duplicate kept across a core reset frees a live chunk. A put reaches the peer's receive side
+-- in the step that sends it, which keeps the stream's order.
 
 const
   NSLOT: 2;
@@ -13,6 +15,7 @@ const
   ACK_DEPTH: 2;
   HOST_RESETS: 2;
   CORE_RESETS: 1;
+  PEER_RESETS: 1;
 
 type
   Slot: 0..NSLOT-1;
@@ -25,6 +28,7 @@ type
 
   SlotState: enum { Free, FreeUnsent, Filling, Ready, Sent };
   Link: enum { Up, Draining, Walking };
+  Notice: enum { NoNotice, NoticeWaiting, NoticeWalking };
 
   -- current is a check-only bit, cleared when the slot's allocation ends
   Burst: record
@@ -63,6 +67,13 @@ var
     sent: ChunkCount;
     aborted: boolean;
     host_error: boolean;
+    abort_owed: boolean;
+  end;
+
+  -- the peer's receive message of the same number; received counts its chunks so far
+  receives: array[Msg] of record
+    posted: boolean;
+    received: ChunkCount;
   end;
 
   -- read bursts in flight per ARID, returned in order
@@ -88,6 +99,14 @@ var
   walk_slot: Slot;
   host_resets_left: 0..HOST_RESETS;
   core_resets_left: 0..CORE_RESETS;
+  peer_resets_left: 0..PEER_RESETS;
+
+  -- our reset notice put, owed from every core reset until it is sent
+  notice_put_owed: boolean;
+
+  -- the peer's reset notice on the acknowledgment stream and the walk that serves it
+  notice: Notice;
+  notice_slot: Slot;
 
 -- functions
 
@@ -180,6 +199,9 @@ begin
   ReleaseStage(slots[s].stage);
   DropFromOrder(m, s);
   ClearSlot(s, FreeUnsent);
+  if !msgs[m].aborted then
+    msgs[m].abort_owed := true;
+  end;
   msgs[m].aborted := true;
   msgs[m].host_error := true;
   Retire(m);
@@ -198,6 +220,17 @@ procedure IdleMessage(m: Msg);
 begin
   undefine msgs[m];
   msgs[m].active := false;
+end;
+
+procedure EndReceive(m: Msg);
+begin
+  receives[m].posted := false;
+  undefine receives[m].received;
+end;
+
+function PutsWait(): boolean;
+begin
+  return notice_put_owed | exists m: Msg do msgs[m].active & msgs[m].abort_owed end;
 end;
 
 startstate
@@ -219,11 +252,16 @@ begin
     IdleMessage(m);
     builder_order[m].count := 0;
     undefine builder_order[m].entry;
+    EndReceive(m);
   end;
   link := Up;
   undefine walk_slot;
   host_resets_left := HOST_RESETS;
   core_resets_left := CORE_RESETS;
+  peer_resets_left := PEER_RESETS;
+  notice_put_owed := true;
+  notice := NoNotice;
+  undefine notice_slot;
 end;
 
 -- doorbell
@@ -239,6 +277,20 @@ ruleset m: Msg do
     msgs[m].sent := 0;
     msgs[m].aborted := false;
     msgs[m].host_error := false;
+    msgs[m].abort_owed := false;
+  end;
+end;
+
+-- A receive message is posted only while no transmit message of its number is in progress,
+-- as a rendezvous handshake between the two hosts does. Without this rule the peer can post
+-- again after its own reset and take the rest of an old message as a new one.
+ruleset m: Msg do
+  rule "receive doorbell"
+    !receives[m].posted & !msgs[m].active
+  ==>
+  begin
+    receives[m].posted := true;
+    receives[m].received := 0;
   end;
 end;
 
@@ -348,6 +400,7 @@ ruleset m: Msg do
     & (slots[builder_order[m].entry[0]].chunk = NCHUNK - 1
        | (builder_order[m].count > 1 & slots[builder_order[m].entry[1]].state = Ready))
     & acks[builder_order[m].entry[0]].count < ACK_DEPTH
+    & !PutsWait()
   ==>
   var s: Slot;
       c: Stage;
@@ -361,6 +414,15 @@ ruleset m: Msg do
         "put carries data that its own reads did not land";
     end;
     msgs[m].sent := msgs[m].sent + 1;
+
+    -- the peer takes the put; one for a message it has not posted is dropped with an error
+    if receives[m].posted then
+      assert receives[m].received = slots[s].chunk "receive put out of chunk order";
+      receives[m].received := receives[m].received + 1;
+      if receives[m].received = NCHUNK then
+        EndReceive(m);
+      end;
+    end;
 
     acks[s].entry[acks[s].count].gen := slots[s].gen;
     acks[s].entry[acks[s].count].current := true;
@@ -393,7 +455,7 @@ end;
 
 ruleset s: Slot; repeat: boolean do
   rule "ack"
-    acks[s].count > 0
+    acks[s].count > 0 & notice = NoNotice
   ==>
   var a: Ack;
       m: Msg;
@@ -417,11 +479,86 @@ ruleset m: Msg do
     msgs[m].active
     & msgs[m].retired = msgs[m].allocated
     & (msgs[m].aborted | msgs[m].allocated = NCHUNK)
+    & !msgs[m].abort_owed
   ==>
   begin
     assert builder_order[m].count = 0 "completion with chunks still queued for the put builder";
     assert msgs[m].host_error | msgs[m].sent = NCHUNK "good completion without every put";
     IdleMessage(m);
+  end;
+end;
+
+-- header-only puts
+
+-- An abort put goes ahead of every other put and ends the peer's receive message.
+ruleset m: Msg do
+  rule "abort put"
+    msgs[m].active & msgs[m].abort_owed & !notice_put_owed
+  ==>
+  begin
+    msgs[m].abort_owed := false;
+    if receives[m].posted then
+      EndReceive(m);
+    end;
+  end;
+end;
+
+-- The first put after a core reset is the reset notice. The peer ends every receive message
+-- that has taken a put, and leaves those that have taken none to be fed from chunk 0.
+rule "reset notice put"
+  notice_put_owed
+==>
+begin
+  notice_put_owed := false;
+  for m: Msg do
+    if receives[m].posted then
+      if receives[m].received > 0 then
+        EndReceive(m);
+      end;
+    end;
+  end;
+end;
+
+-- the peer's core reset and our walk of the sent slots
+
+rule "peer reset"
+  peer_resets_left > 0 & notice = NoNotice
+==>
+begin
+  peer_resets_left := peer_resets_left - 1;
+  for s: Slot do
+    acks[s].count := 0;
+    undefine acks[s].entry;
+  end;
+  for m: Msg do
+    EndReceive(m);
+  end;
+  notice := NoticeWaiting;
+end;
+
+rule "notice reaches the chunk-state engine"
+  notice = NoticeWaiting
+==>
+begin
+  notice := NoticeWalking;
+  notice_slot := 0;
+end;
+
+rule "notice walk"
+  notice = NoticeWalking
+==>
+var m: Msg;
+begin
+  if slots[notice_slot].busy & slots[notice_slot].state = Sent then
+    m := slots[notice_slot].msg;
+    ClearSlot(notice_slot, Free);
+    Retire(m);
+  end;
+  if notice_slot = NSLOT - 1 then
+    notice := NoNotice;
+    undefine notice_slot;
+  else
+    notice_slot := notice_slot + 1;
   end;
 end;
 
@@ -487,6 +624,9 @@ begin
   end;
   link := Up;
   undefine walk_slot;
+  notice_put_owed := true;
+  notice := NoNotice;
+  undefine notice_slot;
 end;
 
 -- ownership
@@ -522,4 +662,8 @@ invariant "chunk accounting"
 
 ruleset m: Msg do
   liveness "every message can complete" !msgs[m].active;
+end;
+
+ruleset m: Msg do
+  liveness "every receive message can end" !receives[m].posted;
 end;
