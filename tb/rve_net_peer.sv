@@ -161,6 +161,7 @@ module rve_net_peer (
   function automatic void core_reset(int hold_cycles);
     pending_ack_t kept[$];
     pending_ack_t notice;
+    rve_scoreboard_pkg::rx_put_job notice_put;
     if (ack_presented) begin
       kept.push_back(acks[ack_presented_index]);
       ack_presented_index = 0;
@@ -173,6 +174,12 @@ module rve_net_peer (
     notice_pending = 1;
     hold_acks = 0;
     ready_hold_cycles = hold_cycles;
+
+    // the peer engine's notice put, ahead of its other puts
+    notice_put = new();
+    notice_put.beats.push_back('0);
+    notice_put.not_before = $realtime;
+    rve_scoreboard_pkg::rx_jobs.push_back(notice_put);
   endfunction
 
   function automatic bit rx_idle();

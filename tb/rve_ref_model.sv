@@ -250,7 +250,12 @@ package rve_ref_model_pkg;
     endfunction
 
     function automatic bit is_abort_put(put_header_t header);
-      return header.bytes == 0;
+      return header.bytes == 0 && header.last;
+    endfunction
+
+    // A header-only put of 0 bytes with last clear tells the receiver that the sender's core was reset.
+    function automatic bit is_reset_notice_put(put_header_t header);
+      return header.bytes == 0 && !header.last;
     endfunction
 
     // An acknowledgment of 0 bytes tells the sender that the receiver's core was reset.

@@ -298,6 +298,10 @@ package rve_scoreboard_pkg;
     bit lose_next_put;
     int puts_lost_at_peer;
     int abort_puts_seen;
+    // The receiver ends the messages that this engine had started to feed only with the notice put.
+    bit notice_put_expected;
+    int notice_puts_seen;
+    int rx_ended_by_notice;
 
     // figures
     realtime latency_limit_ns;
@@ -340,6 +344,9 @@ package rve_scoreboard_pkg;
       lose_next_put = 0;
       puts_lost_at_peer = 0;
       abort_puts_seen = 0;
+      notice_put_expected = 0;
+      notice_puts_seen = 0;
+      rx_ended_by_notice = 0;
       reset_core_state();
       for (int s = 0; s < 64; s++) begin
         slot_gen_known[s] = 0;
@@ -602,6 +609,14 @@ package rve_scoreboard_pkg;
       puts_checked++;
       note($sformatf("put msg %0d chunk %0d slot %0d gen %0d bytes %0d last %0d", header.msg, header.chunk,
                      header.slot, header.gen, header.bytes, header.last));
+      if (model.is_reset_notice_put(header)) begin
+        notice_put_received(header, beats.size());
+        return 0;
+      end
+      if (notice_put_expected) begin
+        error($sformatf("put msg %0d chunk %0d ahead of the reset notice put", header.msg, header.chunk));
+        notice_put_expected = 0;
+      end
       if (model.is_abort_put(header)) begin
         abort_put_received(header, beats.size());
         return 0;
@@ -685,6 +700,19 @@ package rve_scoreboard_pkg;
         return 0;
       end
       return 1;
+    endfunction
+
+    // The first put after every core reset, power-up included, is the all-zero notice put.
+    function automatic void notice_put_received(put_header_t header, int beats);
+      notice_puts_seen++;
+      note("reset notice put");
+      if (header != '0 || beats != 1) begin
+        error($sformatf("reset notice put header 0x%016h with %0d beats", header, beats));
+      end
+      if (!notice_put_expected) begin
+        error("reset notice put without a core reset");
+      end
+      notice_put_expected = 0;
     endfunction
 
     // A header-only put of 0 bytes ends a message that failed here, after its last put. Its completion may
@@ -827,6 +855,20 @@ package rve_scoreboard_pkg;
         if (!message.active) begin
           message = null;
         end
+      end
+
+      // A notice put is not acknowledged. It ends every valid receive message that has taken a put and not yet
+      // its last, and leaves the others waiting.
+      if (model.is_reset_notice_put(header)) begin
+        foreach (valid_messages[m]) begin
+          if (valid_messages[m].receive && valid_messages[m].active && valid_messages[m].rx_puts > 0 &&
+              !valid_messages[m].rx_last_seen) begin
+            valid_messages[m].rx_aborted = 1;
+            valid_messages[m].rx_last_seen = 1;
+            rx_ended_by_notice++;
+          end
+        end
+        return;
       end
 
       // An abort put is not acknowledged. It ends a valid message, and is dropped otherwise.
@@ -1139,6 +1181,7 @@ package rve_scoreboard_pkg;
       end
       puts_held_at_reset += rx_puts.size();
       notice_expected = 1;
+      notice_put_expected = 1;
       rx_puts.delete();
       reset_core_state();
       for (int s = 0; s < 64; s++) begin
@@ -1237,6 +1280,9 @@ package rve_scoreboard_pkg;
       if (notice_expected) begin
         error($sformatf("no reset notice after the last core reset, so the peer's slots stay held (%0d puts unacknowledged at core resets)",
                         puts_held_at_reset));
+      end
+      if (notice_put_expected) begin
+        error("no reset notice put after the last core reset, so the peer's receive messages stay open");
       end
       foreach (write_expect[addr]) begin
         foreach (write_expect[addr][i]) begin

@@ -1692,7 +1692,79 @@ module tailwind_rve_tb;
     ring_clear_errors(4'b0010);
   endtask
 
+  // The peer's core is reset while the engine holds part of its messages. The peer's notice put must end every
+  // receive message that has taken a put, free its table entry, and leave a posted message with no put waiting.
+  task automatic peer_loss_sender_reset();
+    doorbell_item waiting;
+    doorbell_item partial;
+    doorbell_item failing;
+    doorbell_item again;
+    rx_put_job held[$];
+    rx_put_job notice;
+    longint unsigned buffer;
+    realtime start;
+    int ended_before;
+    board.settings.write_latency_ns = 100.0;
+
+    // posted first and fed only after the notice
+    waiting = post_rx(rx_region(next_msg), 4096);
+    held = waiting.puts;
+    waiting.puts.delete();
+
+    // five chunks of sixteen, and three of four with a failed write on chunk 1, then the peer's reset
+    partial = post_rx(rx_region(next_msg), 8192);
+    while (partial.puts.size() > 5) begin
+      void'(partial.puts.pop_back());
+    end
+    buffer = rx_region(next_msg);
+    board.settings.write_error_addr.push_back(buffer + 512);
+    failing = post_rx(buffer, 2048);
+    while (failing.puts.size() > 3) begin
+      void'(failing.puts.pop_back());
+    end
+    notice = new();
+    notice.beats.push_back({8{32'hA5A5_5A5A}});
+    failing.puts.push_back(notice);
+    ended_before = board.rx_ended_by_notice;
+
+    start = $realtime;
+    while (!(partial.record != null && partial.record.completed && failing.record != null &&
+             failing.record.completed) && $realtime < start + 20000.0) begin
+      @(posedge core_clk);
+    end
+    board.settings.write_error_addr.delete();
+    if (board.rx_ended_by_notice - ended_before != 2) begin
+      board.error($sformatf("bench: the notice put found %0d started receive messages, 2 expected",
+                            board.rx_ended_by_notice - ended_before));
+    end
+    if (partial.record == null || partial.record.completion_status != STATUS_PEER_ERROR) begin
+      board.error("receive message fed in part before the peer's reset was not ended with status 3 by its notice put");
+    end
+    if (failing.record == null || failing.record.completion_status != STATUS_HOST_ERROR) begin
+      board.error("receive message with a failed write was not ended with status 1 by the notice put");
+    end
+    if (waiting.record == null || waiting.record.completed) begin
+      board.error("receive message with no put was ended by the notice put");
+    end
+
+    // the waiting message is fed from chunk 0, and the ended message's number takes a new doorbell
+    foreach (held[i]) begin
+      held[i].not_before = $realtime;
+      rx_jobs.push_back(held[i]);
+    end
+    again = post_rx(rx_region(next_msg), 1000, int'(partial.desc.msg));
+    wait_quiet(20000.0);
+    if (waiting.record == null || waiting.record.completion_status != STATUS_OK) begin
+      board.error("receive message posted before the notice put did not complete with status 0");
+    end
+    if (again.record == null || again.record.completion_status != STATUS_OK) begin
+      board.error("receive doorbell for a number ended by the notice put did not complete with status 0");
+    end
+    ring_clear_errors(4'b0010);
+  endtask
+
   task automatic run_peer_loss();
+    peer_loss_sender_reset();
     peer_loss_receiver_abort();
     peer_loss_sender_abort();
     peer_loss_sender_side();
