@@ -339,11 +339,27 @@ module rve_put_builder #(
   logic                 abort_push;
   logic                 abort_waiting;
   logic                 abort_load;
+  logic                 notice_owed;
+  logic                 header_waiting;
+  logic                 queue_load;
 
   assign abort_push     = abort_valid && !entry_aborted[abort_entry[EntryBits-1:0]];
   assign abort_waiting  = abort_count != '0;
-  assign abort_load     = abort_waiting && !next_put_valid && !apply_valid;
+  assign header_waiting = abort_waiting || notice_owed;
+  assign abort_load     = header_waiting && !next_put_valid && !apply_valid;
+  assign queue_load     = abort_load && !notice_owed;
   assign abort_put_owed = abort_waiting;
+
+  // reset notice put
+  // The first put after a core reset is a header-only notice with last clear, so that the peer ends every receive
+  // message that this engine had started to feed. It takes the abort put's path and goes ahead of the queue.
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      notice_owed <= 1'b1;
+    end else if (abort_load) begin
+      notice_owed <= 1'b0;
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (abort_push) begin
@@ -357,11 +373,11 @@ module rve_put_builder #(
       abort_head  <= '0;
       abort_tail  <= '0;
     end else begin
-      abort_count <= abort_count + AbortBits'(abort_push) - AbortBits'(abort_load);
+      abort_count <= abort_count + AbortBits'(abort_push) - AbortBits'(queue_load);
       if (abort_push) begin
         abort_tail <= (abort_tail == AbortBits'(AbortDepth - 1)) ? '0 : abort_tail + 1'b1;
       end
-      if (abort_load) begin
+      if (queue_load) begin
         abort_head <= (abort_head == AbortBits'(AbortDepth - 1)) ? '0 : abort_head + 1'b1;
       end
     end
@@ -377,10 +393,16 @@ module rve_put_builder #(
     .gated_clk   (next_put_clk)
   );
 
-  // An abort put is one beat with bytes 0 and last set. Its beat reads staging line 0, whose data is undefined
-  // on the stream like any byte past a put's length.
+  // An abort put is one beat with bytes 0 and last set, and a notice is all zero. The beat reads staging line 0,
+  // whose data is undefined on the stream like any byte past a put's length.
   always_ff @(posedge next_put_clk) begin
-    if (abort_load) begin
+    if (notice_owed) begin
+      next_put_header <= '0;
+      next_put_line   <= '0;
+      next_put_beats  <= 5'd1;
+      next_put_entry  <= '0;
+      next_put_abort  <= 1'b1;
+    end else if (abort_load) begin
       next_put_header <= {10'd0, 1'b1, 1'b0, 6'd0, 16'd0, abort_queue[abort_head]};
       next_put_line   <= '0;
       next_put_beats  <= 5'd1;
@@ -404,7 +426,7 @@ module rve_put_builder #(
 
   assign next_put_killed    = entry_aborted[next_put_entry] && !next_put_abort;
   assign next_put_drop      = next_put_valid && next_put_killed && !discard_hold_valid;
-  assign send_room          = !next_put_valid && !apply_valid && !abort_waiting;
+  assign send_room          = !next_put_valid && !apply_valid && !header_waiting;
   assign discard_candidates = slot_doomed & slot_ready;
   assign discard_lowest     = discard_candidates & (~discard_candidates + 64'd1);
   assign discard_take       = discard_candidates != '0 && !discard_hold_valid && !next_put_drop;

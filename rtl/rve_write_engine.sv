@@ -3,7 +3,8 @@
 // the look-up latency never holds the stream. Chunks then move through the chunk table strictly in arrival order:
 // filled and looked up, written to the host in one or two AXI bursts, answered by the in-order write responses,
 // acknowledged to the peer and freed, with the message's completion after its last chunk. When the host link falls,
-// every issued chunk still short of responses is given up and acknowledged with an error.
+// every issued chunk still short of responses is given up and acknowledged with an error. A reset notice put from the
+// peer is followed by one abort entry for every message number, which ends each message that has taken a chunk.
 module rve_write_engine (
   input  logic         core_clk,
   input  logic         core_reset,
@@ -153,6 +154,13 @@ module rve_write_engine (
   logic       port_valid_next;
   logic       intake_open_next;
   logic [3:0] intake_beat_next;
+  logic       port_notice;
+  logic       notice_start;
+  logic       notice_walking;
+  logic       notice_walking_next;
+  logic [7:0] notice_msg;
+  logic       walk_alloc;
+  logic       walk_done;
 
   // A beat outside any put is dropped, and lines past the sixteenth wrap inside their own chunk.
   assign port_stray = !port_sop && !intake_open;
@@ -160,7 +168,8 @@ module rve_write_engine (
   assign port_bank = port_beat[0];
   assign port_entry = port_sop ? alloc_ptr[4:0] : alloc_ptr[4:0] - 5'd1;
   assign table_full = alloc_ptr == {~done_ptr[5], done_ptr[4:0]};
-  assign port_to_hold = port_valid && !port_stray && hold_free[port_bank] && !(port_sop && table_full);
+  assign port_to_hold = port_valid && !port_stray && hold_free[port_bank] && !(port_sop && table_full)
+                     && !notice_walking;
   assign port_advance = port_to_hold || (port_valid && port_stray);
   assign chunk_alloc = port_to_hold && port_sop;
 
@@ -168,17 +177,30 @@ module rve_write_engine (
   assign intake_open_next = port_to_hold ? !port_eop : intake_open;
   assign intake_beat_next = port_to_hold ? port_beat + 4'd1 : intake_beat;
 
+  // notice walk
+  // The notice itself takes the entry of message 0, and the walk then allocates message 1 to 255 while intake
+  // waits, so every message meets its notice entry after all of its earlier chunks.
+  assign port_notice = port_hdr[41:32] == 10'd0 && !port_hdr[31];
+  assign notice_start = chunk_alloc && port_notice;
+  assign walk_alloc = notice_walking && !table_full;
+  assign walk_done = walk_alloc && notice_msg == 8'd255;
+  assign notice_walking_next = notice_start || (notice_walking && !walk_done);
+
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       port_valid <= 1'b0;
       intake_open <= 1'b0;
       intake_beat <= 4'd0;
       alloc_ptr <= 6'd0;
+      notice_walking <= 1'b0;
+      notice_msg <= 8'd1;
     end else begin
       port_valid <= port_valid_next;
       intake_open <= intake_open_next;
       intake_beat <= intake_beat_next;
-      alloc_ptr <= alloc_ptr + 6'(chunk_alloc);
+      alloc_ptr <= alloc_ptr + 6'(chunk_alloc || walk_alloc);
+      notice_walking <= notice_walking_next;
+      notice_msg <= notice_start ? 8'd1 : notice_msg + 8'(walk_alloc);
     end
   end
 
@@ -664,13 +686,18 @@ module rve_write_engine (
   logic [23:0] completion_bytes;
   logic        rxc_clk;
   logic [255:0] message_error;
+  logic [255:0] message_started;
+  logic        done_may_complete;
 
   // The ack stage sits by the chunk table and the port register by the pins, so the peer's ready stops at the pins.
+  // A notice entry (abort without last) ends its message only when the message has taken a chunk. The stall
+  // below does not wait for that look-up, to keep the 256-way select off the pointer path.
   assign done_pending = done_ptr != response_ptr;
-  assign done_completes = (done_last || done_abort) && done_hit;
+  assign done_may_complete = (done_last || done_abort) && done_hit;
+  assign done_completes = done_hit && (done_last || (done_abort && message_started[done_msg]));
   assign done_go = done_pending
                 && (!ack_stage_valid || !ack_port_valid)
-                && (!done_completes || !completion_valid || !rxc_valid);
+                && (!done_may_complete || !completion_valid || !rxc_valid);
   assign ack_move = ack_stage_valid && (!ack_port_valid || net_rx_ack_ready);
   assign completion_load = done_go && done_completes;
   assign completion_move = completion_valid && (!rxc_valid || rxc_ready);
@@ -779,20 +806,33 @@ module rve_write_engine (
     end
   end
 
+  // A message is started from its first chunk through the chunk table until its completion is loaded.
+  for (genvar msg = 0; msg < 256; msg++) begin : g_message_started
+    always_ff @(posedge core_clk) begin
+      if (core_reset) begin
+        message_started[msg] <= 1'b0;
+      end else if (completion_load && done_msg == 8'(msg)) begin
+        message_started[msg] <= 1'b0;
+      end else if (done_go && done_hit && !done_abort && done_msg == 8'(msg)) begin
+        message_started[msg] <= 1'b1;
+      end
+    end
+  end
+
   // chunk table
   rve_rx_chunk_table u_table (
     .core_clk             (core_clk),
     .core_reset           (core_reset),
     .scan_en              (scan_en),
-    .intake_write         (chunk_alloc),
+    .intake_write         (chunk_alloc || walk_alloc),
     .intake_entry         (alloc_ptr[4:0]),
-    .intake_msg           (port_hdr[7:0]),
+    .intake_msg           (notice_walking ? notice_msg : port_hdr[7:0]),
     .intake_chunk         (port_hdr[23:8]),
     .intake_slot          (port_hdr[29:24]),
     .intake_gen           (port_hdr[30]),
-    .intake_last          (port_hdr[31]),
+    .intake_last          (port_hdr[31] && !notice_walking),
     .intake_bytes         (port_hdr[41:32]),
-    .intake_abort         (port_hdr[41:32] == 10'd0),
+    .intake_abort         (port_hdr[41:32] == 10'd0 || notice_walking),
     .lookup_write         (sum_valid),
     .lookup_entry         (answered_ptr[4:0]),
     .lookup_line          (lookup_line),
@@ -842,10 +882,11 @@ module rve_write_engine (
 
   assign next_sop = port_take ? net_rx_sop : port_sop;
   assign next_bank = !next_sop && intake_beat_next[0];
-  assign alloc_ptr_next = alloc_ptr + 6'(chunk_alloc);
+  assign alloc_ptr_next = alloc_ptr + 6'(chunk_alloc || walk_alloc);
   assign done_ptr_next = done_ptr + 6'(done_go);
   assign table_full_next = alloc_ptr_next == {~done_ptr_next[5], done_ptr_next[4:0]};
-  assign room_next = !port_valid_next || (hold_free_next[next_bank] && !(next_sop && table_full_next));
+  assign room_next = !port_valid_next
+                  || (hold_free_next[next_bank] && !(next_sop && table_full_next) && !notice_walking_next);
 
   // A held line is also written next cycle when the staging reader will be on the other bank, because the
   // reader alternates banks. Counting only empty lines here dropped ready for a cycle whenever the intake and
@@ -873,7 +914,7 @@ module rve_write_engine (
     end else begin
       rx_quiet <= !host_link_up && !flushing && !aw_valid && !read_active && !fetch_valid && !w_valid && !skid_valid
                   && response_ptr == issued_ptr;
-      engine_idle <= alloc_ptr == done_ptr && !port_valid && !ack_stage_valid && !ack_port_valid
+      engine_idle <= alloc_ptr == done_ptr && !port_valid && !notice_walking && !ack_stage_valid && !ack_port_valid
                      && !completion_valid && !rxc_valid;
     end
   end
