@@ -257,3 +257,18 @@ The runs named in the last column pass.
        falls and ends at the fifth after it rises.
      - Assertion in ``rve_reset_sync``, port edge checks in every run,
        ``+test=ring_reset`` (both parities) with 32 resets at random phases
+   * - S7
+     - Our engine has sent chunks 0 to 4 of a 16-chunk message when its core
+       is reset. The message is forgotten without an abort put, so the
+       peer's receive message waits for its ``last`` put for good and keeps
+       its table entry, and its host never gets a completion. If our host
+       then posts a message of the same number, its chunk 0 lands in the old
+       receive message, which can complete with status 0.
+     - serious
+     - Changed after RTL freeze. The first put after every core reset is an
+       all-zero notice put. The receiver ends every receive message that has
+       taken a put with status 3 (1 after a failed write) and frees its
+       entry, and keeps a message that has taken none. Found as P9 by the
+       chunk protocol model once the receive side was added.
+     - ``+test=peer_loss``, part with the sender's reset, the notice put
+       check in every run, chunk protocol model

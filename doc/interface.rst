@@ -503,6 +503,7 @@ offset ``512 * chunk``, or the remainder for the last chunk.
    * - 41:32
      - ``bytes``
      - Bytes in this chunk, 1 to 512, or 0 in an abort put (`Abort puts`_)
+       or a notice put (`Reset notice put`_)
    * - 63:42
      - zero
      -
@@ -614,7 +615,8 @@ transmit starts is full. A doorbell is never refused for lack of space.
 
 Every doorbell that is transferred gets exactly one completion, unless a core
 reset intervenes. A receive message gets it only after the put that carries
-``last``, or the abort put of the message, has arrived.
+``last``, or the abort put of the message, has arrived, or after a notice put
+that finds the message started (`Reset notice put`_).
 
 Transmit puts
 -------------
@@ -702,6 +704,45 @@ doorbell is transferred after that completion leaves after the abort put. A
 peer that reuses a receive message number after its completion therefore never
 mistakes the abort put for one of the new message.
 
+Reset notice put
+----------------
+
+A core reset forgets every transmit message in progress, and the peer's
+receive messages that those messages had started to feed would otherwise wait
+for their ``last`` put for good, each holding one of the peer's 256 table
+entries. The first put after every core reset, power-up included, is therefore
+a notice put. It has one beat with ``net_tx_sop`` and ``net_tx_eop`` both high
+and an all-zero header, so ``bytes`` 0 with ``last`` clear tells it apart from
+an abort put. Its data is undefined, it holds no slot and the peer does not
+acknowledge it. No other put leaves before it.
+
+As a receiver, the engine answers a notice put on ``net_rx`` as follows. A
+receive message is started once one of its puts has been taken for it while
+it was valid, and stays started until its completion.
+
+* Every started receive message ends as if it had taken an abort put: after
+  the write responses of its earlier chunks, with status 3, or status 1 when
+  one of its chunks failed, and ``bytes`` 0. Its table entry is then free.
+* A valid receive message that is not started is left waiting. The sender's
+  next message of that number feeds it from chunk 0.
+* ``net_rx_ready`` stays low from the notice put until the engine has passed
+  all 256 message numbers, one a cycle at best, so for at least 256 core
+  cycles and longer while the completion port or ``net_rx_ack`` stalls.
+
+Puts of one sender arrive in order, so a put taken before the notice belongs
+to the sender's life before its reset and a put taken after it to the life
+after. A message that was only posted is the one case that both lives could
+feed, and it is kept because the sender's host, which got no completion, can
+post its message again.
+
+The rule leans on the rendezvous order of the two hosts. A receive message
+must be posted before the sender's transmit doorbell of its number, and never
+while a sender's message of that number is in progress. The chunk protocol
+model shows why: a receive message posted while an old message of its number
+is still being sent, for example right after the receiver's own core reset,
+takes the rest of the old message as chunks of the new one and can complete
+with status 0 and missing data. The engine cannot detect this.
+
 Reset notice
 ------------
 
@@ -737,9 +778,12 @@ A receive put follows the same beat format. The peer may leave cycles with
 * Otherwise the put is dropped, acknowledged with ``error`` set and counted in
   ERRORS bit 3. This includes a put that arrives after the message's
   completion.
-* An abort put (``bytes`` 0) is never written or acknowledged. When its
-  message is valid and is a receive message, it ends the message as a put
-  with ``last`` would, and is otherwise dropped without a count.
+* An abort put (``bytes`` 0, ``last`` set) is never written or
+  acknowledged. When its message is valid and is a receive message, it ends
+  the message as a put with ``last`` would, and is otherwise dropped without
+  a count.
+* A notice put (``bytes`` 0, ``last`` clear) ends every started receive
+  message (`Reset notice put`_) and is neither written nor acknowledged.
 
 A chunk is acknowledged to the peer on ``net_rx_ack_*`` with the put's
 ``slot``, ``gen`` and ``bytes`` once the responses of all of its writes have
@@ -1141,8 +1185,9 @@ Core reset
   also follows the reset at power-up, and a peer with nothing outstanding
   ignores it.
 * Abort puts still owed for transmit messages are forgotten with the
-  messages. A receive message at the peer that was fed by this engine is not
-  ended by the reset.
+  messages. The first put after the reset is a notice put
+  (`Reset notice put`_), which ends every receive message at the peer that
+  this engine had started to feed.
 * Acknowledgments arriving after the reset find every slot free. They are
   dropped and counted in ACK_DROPPED. The peer must still keep the rule on
   acknowledgments owed across a core reset (see `Acknowledgments from the

@@ -294,6 +294,20 @@ which is after the write responses of the chunks before it. The acknowledgment
 stage comes out of core reset holding the reset notice, so the notice leaves
 first after every core reset, power-up included.
 
+A notice put (0 bytes, ``last`` clear) takes the entry of message 0, and the
+intake then holds the stream while it allocates one abort entry for each of
+messages 1 to 255. Each entry is looked up like a put, and at the done stage
+it ends its message only when the message is started. A started bit per
+message (256 flops) is set by the done stage for a chunk of a valid message
+and cleared when the message's completion is loaded. Reading it at the done
+stage, in ring order, matters. Every chunk taken before the notice has passed
+by then and no chunk after it has, so a message whose ``last`` put was still
+in the ring at the notice is not completed twice, and a message posted again
+after such a completion is not ended. The 256-way select of the started bit
+feeds only the completion load. The stall of the done stage waits for room in
+the completion path for every abort entry, as for an abort put, which keeps
+that select off the ring pointers.
+
 When the host link falls, every issued receive chunk that still lacks write
 responses is acknowledged with an error. Chunks that were not issued stay in
 staging and are written after the link returns. Like every port
@@ -331,7 +345,9 @@ therefore queues an abort put, one beat with ``bytes`` 0 and ``last`` set,
 addressed to the message's ``peer_msg``. Abort puts go ahead of every other
 pick once the put in hand has started, so one follows the message's last sent
 put. They hold no slot and post no sent pulse. Transmit completions wait in
-the completion unit while an abort put is queued. The completion of an aborted
+the completion unit while an abort put is queued. After a core reset a flop
+set by the reset puts one notice put, with an all-zero header, on the same
+path ahead of the queue, and no chunk is picked until it has been loaded. The completion of an aborted
 message then follows its abort put into the pipeline, and at most one window
 entry can be reused while abort puts wait, so a queue of ``WINDOW + 1``
 entries of 8 bits never overflows.
@@ -976,9 +992,9 @@ models, which keeps the state counts down.
      - Time, 2 threads
      - Result
    * - ``chunk_protocol``
-     - 310,518
-     - 1,777,863
-     - 7 s
+     - 5,372,862
+     - 33,784,745
+     - 173 s
      - No error, liveness proved
    * - ``chunk_pipeline``
      - 72,077
@@ -990,15 +1006,19 @@ Protocol model
 --------------
 
 The protocol model has two slots, two staging chunks and two messages of two
-chunks each. A message can be posted again after its completion, so runs never
-end. Its events are the doorbell, alloc (one burst, or two for a chunk that
+chunks each, and the peer's receive message of each number. A message can be
+posted again after its completion, so runs never end. A put reaches the
+receive side in the step that sends it, which keeps the stream's order. Its events are the doorbell, alloc (one burst, or two for a chunk that
 crosses a page), a fill per burst with or without a read error, ready, send,
 discard, the peer's acknowledgment, completion, host reset, the aligner going
-quiet, one step of the abort walk, and core reset. The peer keeps a queue of
+quiet, one step of the abort walk, core reset, the abort put, the notice put
+after core reset, the peer's receive doorbell, the peer's core reset and one
+step of the walk that serves its reset notice. The peer keeps a queue of
 acknowledgments per slot. It can deliver the head and drop it, or deliver it
 and keep it, which gives a duplicate that may come at any later time.
 Acknowledgments of different slots reorder freely and survive a core reset.
-A run has at most two host resets and one core reset.
+A run has at most two host resets, one core reset and one reset of the peer,
+which loses the peer's pending acknowledgments and receive messages.
 
 A message that a state does not expect is an assertion: a fill for a slot that
 is not filling, an abort of a slot that is not filling, an abort or alloc
@@ -1016,15 +1036,20 @@ following.
   allocation ends.
 * Order. A put's chunk index equals the number of puts of its message so
   far, no put leaves for an aborted message, and a good completion has every
-  put.
+  put. A put for a posted receive message carries the chunk that the message
+  expects next.
 * Deadlock and progress. No state is stuck, and from every state each message
-  can still complete (rumur ``liveness``).
+  and each posted receive message can still complete (rumur ``liveness``).
 
 It leaves out the error bit of the acknowledgment (which frees a slot like a
 good one), any choice of slot or staging chunk other than the lowest free
 one, more than two undelivered acknowledgments per slot (a third send waits),
 and more resets than the budgets. Progress in states without reset budget is
-checked without resets, which is an approximation.
+checked without resets, which is an approximation. At two chunks a message
+with a sent put can no longer abort, because put 0 waits for chunk 1 to be
+ready, so the abort put is checked only for messages that sent nothing. A
+variant in which the completion does not wait for the abort put also passes
+for that reason.
 
 Pipeline model
 --------------
@@ -1091,17 +1116,32 @@ a send and its effect on the slot as one step, and the RTL keeps the
 generation of a sent put in flops flipped by the sent pulse itself to stay
 close to that.
 
-The reset notice and the abort put were added after the models and are in
-neither. The notice walk shares the pipeline and its bypass with the other
-events and frees only sent slots, as an acknowledgment does. Both are covered
-by the run ``peer_loss`` only.
+The reset notice, the abort put and the notice put are in the protocol model
+but not in the pipeline model. The notice walk shares the pipeline and its
+bypass with the other events and frees only sent slots, as an acknowledgment
+does, and the run ``peer_loss`` covers its timing.
+
+Two further decisions came from the protocol model with the receive side.
+
+#. The first put after every core reset is a notice put, and it ends every
+   receive message that has taken a put. A message that has taken none is
+   kept, because the sender's next message of that number can still feed it
+   from chunk 0. A variant that ends every posted message also passes the
+   model. We keep the narrower rule because at power-up, when both engines of
+   a chip send notice puts, a receive message posted before the peer's notice
+   arrives would otherwise be ended for nothing.
+#. A receive message is posted only while no sender message of its number is
+   in progress, as the rendezvous between the two hosts gives. The interface
+   document states this as a rule on the hosts (section Reset notice put).
 
 Counterexamples
 ---------------
 
 Each variant below breaks one decision, and the committed models pass. Every
-counterexample is a directed case of the testbench run ``model_cases`` (see
-`Verification`_).
+counterexample from P1 to Q6 is a directed case of the testbench run
+``model_cases`` (see `Verification`_). P9 is the first part of the run
+``peer_loss`` together with the notice put check of every run. P10 breaks a
+rule on the hosts, which the engine cannot see, so no run reproduces it.
 
 .. list-table::
    :header-rows: 1
@@ -1148,6 +1188,17 @@ counterexample is a directed case of the testbench run ``model_cases`` (see
      - Stale acknowledgment freed a live chunk
      - The one-bit generation needs the peer rule of the interface
        document.
+   * - P9
+     - No notice put after core reset
+     - Receive put out of chunk order (15 steps)
+     - Chunk 0 is sent, the core is reset, and the next message of that
+       number sends chunk 0 again into the started receive message. Send the
+       notice put first.
+   * - P10
+     - Receive doorbell while a sender message of its number is in progress
+     - Receive put out of chunk order (9 steps)
+     - The message takes chunk 1 of a message whose chunk 0 it never saw.
+       Rule on the hosts.
    * - Q1
      - Busy set at the regfile write
      - Alloc of a busy slot (cycle 2)
@@ -1232,7 +1283,7 @@ Verilator.
      - Resets and aborts on the other side of the link, with the testbench
        playing the peer engine (see below)
 
-The run ``peer_loss`` has four parts. Every message must end with one
+The run ``peer_loss`` has five parts. Every message must end with one
 completion, and every slot and table entry must be free at the end.
 
 .. list-table::
@@ -1241,6 +1292,13 @@ completion, and every slot and table entry must be free at the end.
 
    * - Part
      - Stimulus and checks
+   * - Receiver whose sender is reset
+     - A 4 KB receive message posted with no put, five chunks of a 16-chunk
+       message, three of four chunks of a message with a failed write on
+       chunk 1, then the peer's notice put. The two started messages end
+       with status 3 and 1, the waiting one is not ended and completes with
+       status 0 when its puts follow, and a new doorbell for the number of
+       the first ended message completes with status 0.
    * - Receiver of an aborted message
      - Six chunks of a 16-chunk receive message and then its abort put, an
        abort put after a failed write, and an abort put alone. Completions
@@ -1256,7 +1314,8 @@ completion, and every slot and table entry must be free at the end.
    * - Sender whose peer is reset
      - Acknowledgments held until more than 20 puts wait, a put held open
        by ``net_tx_ready``, then the peer's reset: its pending
-       acknowledgments are dropped and a reset notice sent. Messages with
+       acknowledgments are dropped, and a reset notice and a notice put are
+       sent. Messages with
        lost puts end with status 3, and a 64 KB message afterwards completes
        with status 0, which needs every slot twice. A second reset of the
        peer follows with all puts sent and none open.
@@ -1267,7 +1326,8 @@ completion, and every slot and table entry must be free at the end.
 
 Every run also checks that a reset notice is the first receive
 acknowledgment after each core reset, power-up included, and that no other
-acknowledgment goes ahead of it.
+acknowledgment goes ahead of it, and in the same way that the notice put is
+the first put.
 
 The doorbell-to-read latency is asserted wherever a run measures it. In
 every run the testbench checks that each port handshake changes only at a

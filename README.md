@@ -30,6 +30,13 @@ the scan netlist and 14,100 um2 of macros, which at the specification's starting
 336.96 x 168.48 um with a 56.16 um keep-out (51.3% utilization at the floorplan). The derivation is in
 `doc/plan.rst`, section RTL freeze. Later RTL changes need a reason from a report, a review or a failing test.
 
+One RTL change was made after the freeze, at commit 145416c. A core reset forgets the transmit messages in progress,
+and the peer's receive messages that they had started to feed then waited for good, each holding one of the peer's
+256 table entries while its host waited for a completion. The engine now sends a notice put as its first put after
+every core reset, and as a receiver it ends every started receive message on such a put (design review, row S7). The
+change adds 266 flops (a 256-bit started vector, the walk counter and two state flops), and the layout and figures
+below are still those of the frozen RTL.
+
 ## Targets and measured results
 
 Figures of the routed design are from run `full_pass_1` (RTL 10f342d) and the whole sign-off run of commit 17a4e16
