@@ -43,8 +43,11 @@ ci: bench mutants coverage reset-xcheck ci-flow
 ci-flow: early check-floorplan
 
 # whole sign-off from a clean checkout: the flow to GDS, the command, then the project's own scripts
+# (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
+SIGNOFF_FLAGS ?=
+
 signoff: final
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/tailwind_rve; verdict=$$?; \
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff/tailwind_rve; verdict=$$?; \
 	$(MAKE) checks; checks=$$?; \
 	exit $$((verdict | checks))
 

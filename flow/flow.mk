@@ -19,7 +19,7 @@ FLOW_SOURCES = $(wildcard rtl/*.sv) flow/config.mk constraints/func.sdc
 FLOORPLAN_SCRIPTS = flow/footprint.tcl scripts/outline.tcl scripts/keepout.tcl \
 	scripts/place_pins.tcl scripts/place_macros.tcl scripts/pdn.tcl
 
-.PHONY: synth floorplan place cts route final clean-flow FORCE
+.PHONY: synth floorplan place cts route eco final clean-flow FORCE
 
 # A stage is redone when the content of its own inputs changes, not their
 # dates. Each stage depends on a checksum file that is rewritten only when
@@ -44,7 +44,8 @@ floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.odb
 cts: $(FLOW_RESULTS)/4_cts.odb
 route: $(FLOW_RESULTS)/5_route.odb
-final: $(FLOW_RESULTS)/6_final.gds
+eco: $(ECO_RESULTS)/5_route.odb
+final: $(ECO_RESULTS)/6_final.gds
 
 # The scan flops are swapped in right after synthesis. Swapped later, in a
 # session that has read the SDC, the exceptions would lose their pins. The
@@ -67,17 +68,30 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts.sha1
 # Timing is repaired after the tree, where setup closes. Hold repair at
 # global routing took about a second an iteration on incremental routes and
 # was still 45 ps short after 20 minutes, so the global-route stage routes
-# only, and the remaining hold misses are left for an ECO on the routed
-# database. Detailed routing takes most of the machine, with its own pinned
-# thread count.
+# only. What the routes change is repaired by the ECO below, on extracted
+# parasitics rather than global-route estimates. Detailed routing takes most
+# of the machine, with its own pinned thread count.
 ROUTE_CORES ?= 14
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb
 	$(ORFS) do-route SKIP_INCREMENTAL_REPAIR=1 NUM_CORES=$(ROUTE_CORES)
 
-$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
-	$(ORFS) do-finish PRE_FINAL_REPORT_TCL=flow/pre_final_report.tcl
-	$(ORFS) do-gds
+# ECO on the routed database
+# Setup, hold in both modes and electrical repair with extracted parasitics,
+# then incremental routing. Its results are a flow variant of their own, from
+# which the final report, the GDS and sign-off take the design.
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/tailwind_rve/eco
+
+$(FLOW_STAMPS)/eco.sha1: FORCE
+	@$(call flow_stamp,flow/eco.tcl constraints/func.sdc constraints/flow.sdc)
+
+$(ECO_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/eco.sha1
+	$(ORFS) run FLOW_VARIANT=eco RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+		ECO_INPUT_DB=$(abspath $(FLOW_RESULTS)/5_route.odb) NUM_CORES=$(ROUTE_CORES)
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb
+	$(ORFS) do-finish FLOW_VARIANT=eco PRE_FINAL_REPORT_TCL=flow/pre_final_report.tcl
+	$(ORFS) do-gds FLOW_VARIANT=eco
 
 clean-flow:
 	rm -rf $(FLOW_WORK)

@@ -3,8 +3,9 @@
 FLOW_RESULTS ?= build/flow/results/asap7/tailwind_rve/base
 FLOORPLAN_DB ?= $(FLOW_RESULTS)/2_floorplan.odb
 CTS_DB ?= $(FLOW_RESULTS)/4_cts.odb
-FINAL_DB ?= $(FLOW_RESULTS)/6_final.odb
-FINAL_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+FINAL_RESULTS ?= build/flow/results/asap7/tailwind_rve/eco
+FINAL_DB ?= $(FINAL_RESULTS)/6_final.odb
+FINAL_NETLIST ?= $(FINAL_RESULTS)/6_final.v
 FUNC_SDC ?= constraints/func.sdc
 # The clock report reads the parasitics that the whole sign-off run extracted
 SIGNOFF_SPEF ?= build/signoff/tailwind_rve/parasitics/{corner}.spef

@@ -3,13 +3,15 @@ include = "signoff/tailwind_rve.limits.toml"
 design = "design.json"
 patience = 4
 
-# results and stage can be moved for a partial run (-D stage=4_cts)
+# The routed design comes from the ECO variant; results and stage can be
+# moved for a partial run (-D results=... -D stage=3_place)
 [vars]
-results = "build/flow/results/asap7/tailwind_rve/base"
+results = "build/flow/results/asap7/tailwind_rve/eco"
+synthesis = "build/flow/results/asap7/tailwind_rve/base"
 stage = "6_final"
 
 [files]
-synth = "$results/1_2_yosys.v"
+synth = "$synthesis/1_2_yosys.v"
 odb = "$results/$stage.odb"
 gds = "$results/6_final.gds"
 

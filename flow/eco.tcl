@@ -1,0 +1,125 @@
+# Timing and electrical ECO on the routed database, with extracted parasitics
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_INPUT_DB)
+set block [ord::get_db_block]
+
+# Constraints of both modes, as after the tree
+set ::clock_tree_built 1
+source $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
+source $::env(LAYER_PARASITICS_FILE)
+
+# Extraction
+# The cut resistances are the platform's, in ohms, since the technology
+# file has none and the extractor would count every via as a short.
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+proc extract_and_read {spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc report_state {label} {
+  puts "eco $label"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+extract_and_read $::env(RESULTS_DIR)/5_eco_before.spef
+report_state before
+
+# What each net connects and where each cell stands, to find the nets to reroute
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]:[[$inst getMaster] getName]"
+  }
+  return [lsort $pins]
+}
+set signatures [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  dict set signatures [$net getName] [net_signature $net]
+}
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Repair
+remove_fillers
+global_route -start_incremental
+repair_design_helper
+repair_timing_helper -setup
+repair_timing_helper -hold
+
+# Legalize only the new and resized cells
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Wires of every net whose pins changed or moved come off
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {[dict exists $signatures $name] && [dict get $signatures $name] eq [net_signature $net]} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr rerouted
+}
+utl::info FLW 81 "eco: $rerouted nets to route again"
+write_db $::env(RESULTS_DIR)/5_eco_repaired.odb
+global_route -end_incremental
+
+# Routing
+set route_arguments [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
+detailed_route {*}$route_arguments
+if {[check_antennas]} {
+  repair_antennas
+  detailed_route {*}$route_arguments
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log
+if {![design_is_routed]} {
+  error "eco: design has unrouted nets"
+}
+
+# Fill and supplies
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+extract_and_read $::env(RESULTS_DIR)/5_eco_after.spef
+report_state after
+
+write_db $::env(RESULTS_DIR)/5_route.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
