@@ -725,9 +725,13 @@ it was valid, and stays started until its completion.
   one of its chunks failed, and ``bytes`` 0. Its table entry is then free.
 * A valid receive message that is not started is left waiting. The sender's
   next message of that number feeds it from chunk 0.
-* ``net_rx_ready`` stays low from the notice put until the engine has passed
-  all 256 message numbers, one a cycle at best, so for at least 256 core
-  cycles and longer while the completion port or ``net_rx_ack`` stalls.
+* The engine then passes all 256 message numbers, one a cycle at best, and
+  takes at most one more beat until it has done so. No second beat after the
+  notice put is taken in the 256 core cycles that follow it. When the next put
+  is offered at once, the engine takes its first beat and then holds
+  ``net_rx_ready`` low for at least 256 core cycles, and longer while earlier
+  puts wait for their write responses or the completion port or
+  ``net_rx_ack`` stalls.
 
 Puts of one sender arrive in order, so a put taken before the notice belongs
 to the sender's life before its reset and a put taken after it to the life

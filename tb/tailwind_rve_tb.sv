@@ -354,6 +354,50 @@ module tailwind_rve_tb;
     end
   end
 
+  // Receive stall after a notice put
+  // The engine takes at most one beat after a notice put while it walks all 256 message numbers. A put offered at
+  // once has its first beat taken and then sees net_rx_ready low for the rest of the walk, which is measured.
+  localparam int NOTICE_STALL_CYCLES = 256;
+  int notice_stalls[$];
+  int notice_age = -1;
+  int notice_beats = 0;
+  int notice_low = 0;
+  bit notice_followed = 0;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      notice_age = -1;
+    end else if (notice_age >= 0) begin
+      notice_age++;
+      notice_followed = notice_followed || (notice_age == 1 && net_rx_valid === 1);
+      if (net_rx_valid === 1 && net_rx_ready === 1) begin
+        notice_beats++;
+      end else if (net_rx_ready === 0 && notice_beats == 1) begin
+        notice_low++;
+      end
+      if (notice_beats == 2) begin
+        if (notice_age <= NOTICE_STALL_CYCLES) begin
+          board.error($sformatf("second beat after a notice put taken %0d cycles after it, more than %0d expected",
+                                notice_age, NOTICE_STALL_CYCLES));
+        end
+        if (notice_followed) begin
+          notice_stalls.push_back(notice_low);
+          if (notice_low < NOTICE_STALL_CYCLES) begin
+            board.error($sformatf("net_rx_ready low for %0d cycles after a notice put, at least %0d expected",
+                                  notice_low, NOTICE_STALL_CYCLES));
+          end
+        end
+        notice_age = -1;
+      end
+    end
+    if (net_rx_valid === 1 && net_rx_ready === 1 && net_rx_sop === 1 && net_rx_hdr === '0) begin
+      notice_age = 0;
+      notice_beats = 0;
+      notice_low = 0;
+      notice_followed = 0;
+    end
+  end
+
   // Run settings
   string test_name = "workload";
   int    seed = 1;
