@@ -270,5 +270,7 @@ The runs named in the last column pass.
        taken a put with status 3 (1 after a failed write) and frees its
        entry, and keeps a message that has taken none. Found as P9 by the
        chunk protocol model once the receive side was added.
-     - ``+test=peer_loss``, part with the sender's reset, the notice put
-       check in every run, chunk protocol model
+     - ``+test=peer_loss``, parts with the sender's reset and the notice
+       sweep over all 256 message numbers (each once started and once
+       waiting, with the receive stall measured), the notice put check in
+       every run, chunk protocol model

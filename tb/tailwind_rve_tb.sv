@@ -1807,8 +1807,85 @@ module tailwind_rve_tb;
     ring_clear_errors(4'b0010);
   endtask
 
+  // Notice puts over every message number. Each round feeds chunk 0 of half of 256 receive messages, a half in
+  // which numbers one bit apart differ, and leaves the other half posted only. The next round swaps the halves, so
+  // every number meets a notice once started and once waiting, and the waiting ones are posted again on numbers
+  // that the last notice ended. The waiting half's puts follow the notice put at once, which keeps the port
+  // offered through the walk.
+  task automatic peer_loss_notice_sweep();
+    for (int round = 0; round < 2; round++) begin
+      doorbell_item items[256];
+      rx_put_job held[$];
+      rx_put_job notice;
+      realtime start;
+      int ended_before;
+      int stalls_before;
+      board.settings.write_latency_ns = 100.0;
+
+      // half started, half waiting
+      for (int m = 0; m < 256; m++) begin
+        items[m] = post_rx(rx_region(m), 1024, m);
+        if (($countones(m) + round) % 2 == 1) begin
+          void'(items[m].puts.pop_back());
+        end else begin
+          foreach (items[m].puts[k]) begin
+            held.push_back(items[m].puts[k]);
+          end
+          items[m].puts.delete();
+        end
+      end
+      start = $realtime;
+      while (!(items[255].transferred && doorbells.size() == 0) && $realtime < start + 5000.0) begin
+        @(posedge core_clk);
+      end
+
+      // the peer's notice put behind every chunk 0, then the waiting half
+      ended_before = board.rx_ended_by_notice;
+      stalls_before = notice_stalls.size();
+      notice = new();
+      notice.beats.push_back({8{32'h5A5A_A5A5}});
+      // the second round lets the chunk table drain first, so the walk runs at one number a cycle
+      if (round == 1) begin
+        start = $realtime;
+        while ((board.rx_puts.size() > 0 || rx_jobs.size() > 0 || !u_peer.rx_idle()) && $realtime < start + 20000.0) begin
+          @(posedge core_clk);
+        end
+      end
+      notice.not_before = $realtime;
+      rx_jobs.push_back(notice);
+      foreach (held[i]) begin
+        held[i].not_before = $realtime;
+        rx_jobs.push_back(held[i]);
+      end
+      wait_quiet(40000.0);
+
+      for (int m = 0; m < 256; m++) begin
+        if (($countones(m) + round) % 2 == 1) begin
+          if (items[m].record == null || items[m].record.completion_status != STATUS_PEER_ERROR) begin
+            board.error($sformatf("notice sweep %0d: started receive msg %0d was not ended with status 3", round, m));
+          end
+        end else if (items[m].record == null || items[m].record.completion_status != STATUS_OK) begin
+          board.error($sformatf("notice sweep %0d: receive msg %0d left waiting did not complete with status 0", round,
+                                m));
+        end
+      end
+      if (board.rx_ended_by_notice - ended_before != 128) begin
+        board.error($sformatf("bench: notice sweep %0d: the notice put found %0d started receive messages, 128 expected",
+                              round, board.rx_ended_by_notice - ended_before));
+      end
+      if (notice_stalls.size() != stalls_before + 1) begin
+        board.error($sformatf("bench: notice sweep %0d: %0d receive stalls measured, 1 expected", round,
+                              notice_stalls.size() - stalls_before));
+      end else begin
+        $display("notice sweep %0d: 128 receive messages ended, 128 fed after the notice, net_rx_ready low for %0d cycles",
+                 round, notice_stalls[$]);
+      end
+    end
+  endtask
+
   task automatic run_peer_loss();
     peer_loss_sender_reset();
+    peer_loss_notice_sweep();
     peer_loss_receiver_abort();
     peer_loss_sender_abort();
     peer_loss_sender_side();
