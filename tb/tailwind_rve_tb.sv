@@ -354,6 +354,50 @@ module tailwind_rve_tb;
     end
   end
 
+  // Receive stall after a notice put
+  // The engine takes at most one beat after a notice put while it walks all 256 message numbers. A put offered at
+  // once has its first beat taken and then sees net_rx_ready low for the rest of the walk, which is measured.
+  localparam int NOTICE_STALL_CYCLES = 256;
+  int notice_stalls[$];
+  int notice_age = -1;
+  int notice_beats = 0;
+  int notice_low = 0;
+  bit notice_followed = 0;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      notice_age = -1;
+    end else if (notice_age >= 0) begin
+      notice_age++;
+      notice_followed = notice_followed || (notice_age == 1 && net_rx_valid === 1);
+      if (net_rx_valid === 1 && net_rx_ready === 1) begin
+        notice_beats++;
+      end else if (net_rx_ready === 0 && notice_beats == 1) begin
+        notice_low++;
+      end
+      if (notice_beats == 2) begin
+        if (notice_age <= NOTICE_STALL_CYCLES) begin
+          board.error($sformatf("second beat after a notice put taken %0d cycles after it, more than %0d expected",
+                                notice_age, NOTICE_STALL_CYCLES));
+        end
+        if (notice_followed) begin
+          notice_stalls.push_back(notice_low);
+          if (notice_low < NOTICE_STALL_CYCLES) begin
+            board.error($sformatf("net_rx_ready low for %0d cycles after a notice put, at least %0d expected",
+                                  notice_low, NOTICE_STALL_CYCLES));
+          end
+        end
+        notice_age = -1;
+      end
+    end
+    if (net_rx_valid === 1 && net_rx_ready === 1 && net_rx_sop === 1 && net_rx_hdr === '0) begin
+      notice_age = 0;
+      notice_beats = 0;
+      notice_low = 0;
+      notice_followed = 0;
+    end
+  end
+
   // Run settings
   string test_name = "workload";
   int    seed = 1;
@@ -1763,8 +1807,85 @@ module tailwind_rve_tb;
     ring_clear_errors(4'b0010);
   endtask
 
+  // Notice puts over every message number. Each round feeds chunk 0 of half of 256 receive messages, a half in
+  // which numbers one bit apart differ, and leaves the other half posted only. The next round swaps the halves, so
+  // every number meets a notice once started and once waiting, and the waiting ones are posted again on numbers
+  // that the last notice ended. The waiting half's puts follow the notice put at once, which keeps the port
+  // offered through the walk.
+  task automatic peer_loss_notice_sweep();
+    for (int round = 0; round < 2; round++) begin
+      doorbell_item items[256];
+      rx_put_job held[$];
+      rx_put_job notice;
+      realtime start;
+      int ended_before;
+      int stalls_before;
+      board.settings.write_latency_ns = 100.0;
+
+      // half started, half waiting
+      for (int m = 0; m < 256; m++) begin
+        items[m] = post_rx(rx_region(m), 1024, m);
+        if (($countones(m) + round) % 2 == 1) begin
+          void'(items[m].puts.pop_back());
+        end else begin
+          foreach (items[m].puts[k]) begin
+            held.push_back(items[m].puts[k]);
+          end
+          items[m].puts.delete();
+        end
+      end
+      start = $realtime;
+      while (!(items[255].transferred && doorbells.size() == 0) && $realtime < start + 5000.0) begin
+        @(posedge core_clk);
+      end
+
+      // the peer's notice put behind every chunk 0, then the waiting half
+      ended_before = board.rx_ended_by_notice;
+      stalls_before = notice_stalls.size();
+      notice = new();
+      notice.beats.push_back({8{32'h5A5A_A5A5}});
+      // the second round lets the chunk table drain first, so the walk runs at one number a cycle
+      if (round == 1) begin
+        start = $realtime;
+        while ((board.rx_puts.size() > 0 || rx_jobs.size() > 0 || !u_peer.rx_idle()) && $realtime < start + 20000.0) begin
+          @(posedge core_clk);
+        end
+      end
+      notice.not_before = $realtime;
+      rx_jobs.push_back(notice);
+      foreach (held[i]) begin
+        held[i].not_before = $realtime;
+        rx_jobs.push_back(held[i]);
+      end
+      wait_quiet(40000.0);
+
+      for (int m = 0; m < 256; m++) begin
+        if (($countones(m) + round) % 2 == 1) begin
+          if (items[m].record == null || items[m].record.completion_status != STATUS_PEER_ERROR) begin
+            board.error($sformatf("notice sweep %0d: started receive msg %0d was not ended with status 3", round, m));
+          end
+        end else if (items[m].record == null || items[m].record.completion_status != STATUS_OK) begin
+          board.error($sformatf("notice sweep %0d: receive msg %0d left waiting did not complete with status 0", round,
+                                m));
+        end
+      end
+      if (board.rx_ended_by_notice - ended_before != 128) begin
+        board.error($sformatf("bench: notice sweep %0d: the notice put found %0d started receive messages, 128 expected",
+                              round, board.rx_ended_by_notice - ended_before));
+      end
+      if (notice_stalls.size() != stalls_before + 1) begin
+        board.error($sformatf("bench: notice sweep %0d: %0d receive stalls measured, 1 expected", round,
+                              notice_stalls.size() - stalls_before));
+      end else begin
+        $display("notice sweep %0d: 128 receive messages ended, 128 fed after the notice, net_rx_ready low for %0d cycles",
+                 round, notice_stalls[$]);
+      end
+    end
+  endtask
+
   task automatic run_peer_loss();
     peer_loss_sender_reset();
+    peer_loss_notice_sweep();
     peer_loss_receiver_abort();
     peer_loss_sender_abort();
     peer_loss_sender_side();
