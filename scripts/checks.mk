@@ -6,10 +6,12 @@ CTS_DB ?= $(FLOW_RESULTS)/4_cts.odb
 FINAL_DB ?= $(FLOW_RESULTS)/6_final.odb
 FINAL_NETLIST ?= $(FLOW_RESULTS)/6_final.v
 FUNC_SDC ?= constraints/func.sdc
+SHIFT_SDC ?= constraints/shift.sdc
+FLOW_SDC ?= constraints/flow.sdc
 # The clock report reads the parasitics that the whole sign-off run extracted
 SIGNOFF_SPEF ?= build/signoff/tailwind_rve/parasitics/{corner}.spef
 
-.PHONY: checks clock-report hold-buffers vt-share utilization reset-xcheck scan-shift checks-selftest
+.PHONY: checks clock-report hold-buffers vt-share utilization reset-xcheck scan-shift checks-selftest exception-counts exception-counts-selftest
 
 checks: clock-report hold-buffers vt-share utilization reset-xcheck scan-shift
 
@@ -18,6 +20,19 @@ clock-report:
 
 hold-buffers:
 	tclsh scripts/hold_buffers.tcl --db $(FINAL_DB) --sdc $(FUNC_SDC)
+
+# The exceptions of each mode, read from the constraint files as they stand
+exception-counts:
+	@mkdir -p build/checks
+	tclsh scripts/exception_counts.tcl --db $(FINAL_DB) --mode func=$(FUNC_SDC) --mode shift=$(SHIFT_SDC) \
+	  $(if $(wildcard $(FLOW_SDC)),--mode flow=$(FLOW_SDC)) | tee build/checks/exception_counts.txt; test $${PIPESTATUS[0]} -eq 0
+
+# The counter must stop at an exception option it has no rule for
+exception-counts-selftest:
+	@mkdir -p build/checks
+	printf 'source tests/cases/checks_small.sdc\n# Reset bound\nset_max_delay 500 -reset_path -from [get_ports core_in]\n' > build/checks/exception_unknown.sdc
+	tclsh scripts/exception_counts.tcl --selftest --mode unknown=build/checks/exception_unknown.sdc --log build/checks/selftest_exceptions | tee build/checks/selftest_exceptions.out; \
+	  grep -q 'option -reset_path has no rule' build/checks/selftest_exceptions.out
 
 vt-share:
 	tclsh scripts/vt_share.tcl --db $(FINAL_DB)
