@@ -15,6 +15,7 @@ all: lint bench
 include flow/flow.mk
 include model/model.mk
 include scripts/checks.mk
+include scripts/views.mk
 
 lock:
 	signoff lock
