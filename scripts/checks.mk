@@ -19,7 +19,7 @@ clock-report:
 	tclsh scripts/clock_tree_report.tcl --db $(FINAL_DB) --sdc $(FUNC_SDC) --spef '$(SIGNOFF_SPEF)'
 
 hold-buffers:
-	tclsh scripts/hold_buffers.tcl --db $(FINAL_DB) --sdc $(FUNC_SDC)
+	tclsh scripts/hold_buffers.tcl --db $(FINAL_DB) --sdc $(FUNC_SDC) --shift-sdc $(SHIFT_SDC) --spef '$(SIGNOFF_SPEF)'
 
 # The exceptions of each mode, read from the constraint files as they stand
 exception-counts:
