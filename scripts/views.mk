@@ -1,6 +1,6 @@
 # Hand-off views of the routed block, for the top Makefile to include
 
-VIEW_RESULTS ?= build/flow/results/asap7/tailwind_rve/base
+VIEW_RESULTS ?= build/flow/results/asap7/tailwind_rve/eco
 VIEW_SIGNOFF ?= build/signoff/tailwind_rve
 VIEW_PARASITICS ?= $(VIEW_SIGNOFF)/parasitics
 VIEW_DB ?= $(VIEW_RESULTS)/6_final.odb
