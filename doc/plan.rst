@@ -649,9 +649,47 @@ cells, about 16,000 of 50,000.
 Power
 -----
 
-M1 carries the cell rails. M2 to M7 carry signals, a stripe mesh on M5 and M6
-feeds the cells and runs over the macros (their pins are on M4), and M8 and
-M9 carry power only. The block is fed at its M9 pins.
+M1 and M2 carry the cell rails. A mesh of M5, M6 and M7 straps feeds the
+cells, and M8 and M9 carry power only. Every M9 strap is a supply pin, so the
+chip grid can land on the block anywhere and no point of the block outside the
+keep-out lies more than 5.4 um from a pin of each net. The register files,
+the densest loads of the block, get M5, M6 and M7 straps of their own, which
+replace the core straps over each file and 0.5 um around it. The SRAMs take
+their supply from the core M5 straps that cross their M4 rails. The sizes are
+derived in `IR drop`_.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 30 30
+
+   * - Layer
+     - Core (width, VDD to VSS spacing, pitch)
+     - Over each register file
+     - Connection down
+   * - M1, M2
+     - 0.018 um rails every 0.54 um
+     - none
+     - M2 to M5 at every crossing
+   * - M5
+     - 0.12, 0.072, 2.7 um
+     - 0.12, 0.072, 1.44 um (4 VDD straps on a 32x46)
+     - 2 cuts on each M4 rail of a macro
+   * - M6
+     - 0.288, 0.096, 5.4 um
+     - 0.288, 0.096, 2.16 um (8 VDD straps)
+     - 2 cuts at each M5 crossing
+   * - M7
+     - 0.544, 0.128, 5.4 um
+     - 0.544, 0.128, 2.88 um (2 VDD straps)
+     - 28 cuts at 0.078 um cut pitch
+   * - M8
+     - 1.6, 1.0, 5.4 um
+     - core straps
+     - 147 cuts
+   * - M9 (pins)
+     - 1.6, 1.0, 10.8 um
+     - core straps
+     - 196 cuts at 0.114 um cut pitch
 
 
 Sizes and margins
@@ -945,13 +983,124 @@ loop, the aligner rotate and the port paths if they need it.
 IR drop
 -------
 
-Static drop is limited to 2% of the supply on each rail, 12.6 mV at SS
-(0.63 V). The block is one level, and the whole limit applies from its M9 pins
-down to the cells, and the chip grid above the pins is not part of it. Full-load
-macro power is 9 x 2.5 + 12 x 0.8 + 1 x 1.0 = 33.1 mW, about 53 mA at 0.63 V,
-drawn mostly by the staging rows in the middle of the block. Standard-cell power
-comes from the workload run's activity and is an estimate until that run
-exists.
+Static drop is limited to 2% of the supply on each rail. Sign-off judges it
+at the typical corner, 0.70 V, so the budget is 14 mV a net from the M9 pins
+down to the cells. The block is one level, and the chip grid above the pins
+is not part of it. Sign-off feeds each net at all of its M9 pin shapes and
+adds the specification's full-load macro power to each macro's own Liberty
+power at the workload's activity. On the routed design of run full_pass_1
+that gave 151.6 mW, 217 mA a net:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 22 12 14 14
+
+   * - Load
+     - Count
+     - Power each (mW, Liberty plus specification)
+     - Current each (mA)
+     - Area each (um2)
+     - Density (W/mm2)
+   * - 32x46 register file
+     - 12
+     - 5.36 + 0.8 = 6.16
+     - 8.8
+     - 102
+     - 60
+   * - 64x64 register file
+     - 1
+     - 5.18 + 1.0 = 6.18
+     - 8.8
+     - 234
+     - 26
+   * - 256x128 SRAM
+     - 9
+     - 2.6 to 2.8 + 2.5 = 5.1 to 5.3
+     - 7.5
+     - 1,404
+     - 3.8
+   * - Standard cells
+     - 98,340
+     - 24.8 together
+     - 35 together
+     - about 37,000 free core
+     - 0.67
+
+Resistances are those sign-off uses: 0.46 ohm a square on M5, 0.38 on M6 and
+0.40 on M7 to M9 (the extraction rules' resistance per um at minimum width),
+and 11.8 ohm a cut on V4 and V5, 8.2 on V6 and V7, 6.3 on V8.
+
+A 32x46 register file draws 8.8 mA through eleven M4 rails of each net on
+6.08 x 16.8 um, and it decides the grid. The first grid left it one core M5
+strap, which met the rails with 22 V4 cuts and three M6 straps with 6 V5 cuts:
+4.7 mV in V4 and 17 mV in V5 alone. We give a file about 7 mV, half the
+limit, and leave the rest to the mesh around it and to later changes of the
+cell power. Its own straps give:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 20 20
+
+   * - Level
+     - Path for 8.8 mA
+     - Resistance (ohm)
+     - Drop (mV)
+   * - V4
+     - 4 M5 straps x 11 rails x 2 cuts = 88 cuts
+     - 0.13
+     - 1.2
+   * - M5
+     - 2.2 mA a strap, fed by M6 every 2.16 um (18 squares)
+     - 8.3 a segment
+     - 0.3
+   * - V5
+     - 4 M5 x 8 M6 x 2 cuts = 64 cuts
+     - 0.18
+     - 1.6
+   * - M6
+     - 1.1 mA a strap, at most 1.44 um to an M7 strap (5 squares)
+     - 1.9
+     - 0.5
+   * - V6
+     - 2 M7 x 8 M6 x 28 cuts = 448 cuts
+     - 0.02
+     - 0.2
+   * - M7
+     - 4.4 mA a strap, fed by M8 every 5.4 um (10 squares)
+     - 4.0 a segment
+     - 0.7
+   * - V7
+     - 2 M7 x 3 M8 x 147 cuts = 882 cuts
+     - 0.01
+     - 0.1
+   * - M8
+     - the row's 0.54 mA a um, 1.9 mA a strap between M9 straps 10.8 um apart
+     - 2.7
+     - 0.7
+   * - Total
+     -
+     -
+     - 5.3
+
+M7 is already 0.544 um, its widest width, so the M7 segment is held short by
+M8 straps every 5.4 um. The twelve files draw 106 mA along 196 um of their
+row. On the first grid one M8 strap every 21.6 um took all of it to M9 straps
+21.6 um apart, 11.7 mA on a 5.4 ohm segment and about 8 mV (I R / 8). M8 and
+M9 carry no signals, so their density costs no tracks. Their 1.0 um spacing
+is what the deck asks between wide straps.
+
+The cells draw about 1 uA a um2, 14 uA in a 2.7 x 5.4 um cell of the mesh, so
+the mesh itself drops well under 1 mV between straps. What limits them is a
+strong buffer at the end of a short row between two register files, fed along
+M1 and M2 rails of 0.018 um (about 140 ohm over 5 um). With M5 every 5.4 um
+such a row end lay up to 5.2 um from a strap, and a macro clock buffer there
+read 10.8 mV. M5 every 2.7 um halves that distance. The register-file grid
+clears the core straps only 0.5 um around each file, because its rows end 2 um
+from the file.
+
+The figures of the grids that were tried are in the power grid run record.
+The chosen one reads 5.8 mV on VDD and 5.6 mV on VSS (0.83% and 0.79%) at the
+register files on the routed full_pass_1 database (run grid_trial_3).
 
 
 Model checking

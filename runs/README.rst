@@ -80,3 +80,13 @@ stage did not produce that figure.
      - 0 (router); ``drc`` pass
      - 98,340
      - 14,121
+   * - `power_grid <power_grid.rst>`_ (grid_trial_1 to 3, place_grid_3)
+     - 96c0552
+     - grid on the routed full_pass_1 database; placement with the chosen grid
+     - \-
+     - \-
+     - \-
+     - 0 (global route of place_grid_3)
+     - \-
+     - 82,671
+     - 12,733
