@@ -145,7 +145,10 @@ if {[catch {
     }
     read_spef $spef
   } elseif {$placed} {
-    source $platform/setRC.tcl
+    # the flow's own wire values, clock wires on M5 (the platform's clock
+    # value put full_pass_1's core tree 195 ps over its extracted insertion)
+    set ::env(PLATFORM_DIR) $platform
+    source flow/wire_rc.tcl
     estimate_parasitics -placement
   } else {
     puts "note: cells are not placed, so wires have no parasitics"
