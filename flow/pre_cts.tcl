@@ -83,6 +83,7 @@ foreach clock {core_clk host_clk ring_clk} {
   utl::info FLW 65 "pre_cts: $clock drives ${clock}_root through one buffer at its pin, $stripped placement buffers taken off"
 }
 
-# Gate clones beside their registers
+# Gate clones beside their registers, and their test enable
 source flow/clone_gates.tcl
+source flow/scan_enable.tcl
 detailed_placement
