@@ -106,6 +106,9 @@ source $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Every register under the tester clock
+source flow/shift_clock_check.tcl
+
 # One insertion target
 # In shift mode one tester clock drives all three trees, so the shorter
 # trees are delayed at their roots up to the longest one's mean arrival at
