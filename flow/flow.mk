@@ -15,6 +15,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/tailwind_rve/base
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/tailwind_rve/eco
 FLOW_SOURCES = $(wildcard rtl/*.sv) flow/config.mk constraints/func.sdc
 FLOORPLAN_SCRIPTS = flow/footprint.tcl scripts/outline.tcl scripts/keepout.tcl \
 	scripts/place_pins.tcl scripts/place_macros.tcl scripts/pdn.tcl
@@ -80,7 +81,6 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb
 # Setup, hold in both modes and electrical repair with extracted parasitics,
 # then incremental routing. Its results are a flow variant of their own, from
 # which the final report, the GDS and sign-off take the design.
-ECO_RESULTS = $(FLOW_WORK)/results/asap7/tailwind_rve/eco
 
 $(FLOW_STAMPS)/eco.sha1: FORCE
 	@$(call flow_stamp,flow/eco.tcl constraints/func.sdc constraints/flow.sdc)
