@@ -637,12 +637,41 @@ enable is ``scan_en``.
 A gate can drive up to 290 registers spread over its unit, and a tree below
 each gate had to be padded against the free registers (714 ps insertion on
 core_clk in the first pass). Before the tree is built, each gate is therefore
-cloned once for every group of up to 24 nearby registers within 40 um, so
-that the clones sit at the level of the leaf buffers, and the tree is built
-from one BUFx24 at each clock pin. With that structure the routed core tree
-reached 421 ps and 130 ps at SS (run full_pass_1), which still misses both
-limits. The remaining spread is the clone's own delay against a leaf buffer's,
-and the trunk from the west-edge clock pin to the middle of the die.
+cloned once for every group of up to 24 nearby registers within 40 um. The
+tree builder then starts from one BUFx24 at each clock pin and takes the gate
+clones and the free registers as its sinks, so that a clone stands where a
+leaf buffer would.
+
+The builder balances a clone's CLK pin against the free registers' clock
+pins, which leaves a gated register one gate delay later than a free one,
+and a clone with two registers faster than one with twenty. Resizing each
+clone towards the domain's median arrival, judged at one register of each
+clone, made the core tree worse in run clock_tree_2 (152 ps of skew and
+167 ps of clock-pin slew at SS), so the clones keep ICGx3 up to eight
+registers and ICGx5 above, and the gated and free registers still differ by
+one gate delay.
+
+The gates' test enables do not share the placement nets of the scan enable.
+Each clone's SE pin joins a buffer tree of its own, built by location from
+the scan_en port buffer, with at most 16 gates on a leaf buffer.
+
+Each macro clock pin gets its own buffer beside it, fed from the tree net
+whose arrival comes nearest the earliest register that writes the macro.
+The SRAM inputs need 50 ps of hold, and a macro clocked after its writers
+turns that into hold buffers on every data bit. The choice still misses by
+up to about 100 ps on long taps, because its wire model is corrected only
+once.
+
+In shift mode the three roots are delayed towards the latest tree's mean
+arrival, with each root buffer kept only while it brings the worse of the
+slow and fast corners closer. The slow target stops at a mean of 300 ps.
+
+This structure still misses the limits. full_pass_1's core tree read 453 ps
+of insertion and 130 ps of skew at SS in the placement estimate (421 and 130
+extracted after routing), and host_clk 378 and 89. The core path has the
+trunk from the west-edge pin (about 95 ps at SS), four levels of the
+builder's tree and the clone. Figures and the trials behind them are in the
+record of run clock_tree_2.
 
 Scan
 ----

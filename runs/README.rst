@@ -90,3 +90,13 @@ stage did not produce that figure.
      - \-
      - 82,671
      - 12,733
+   * - `clock_tree_2 <clock_tree_2.rst>`_ (trials on full_pass_1's placement)
+     - 10f342d
+     - clock tree only; hold repair of trial 3 stopped (RSZ-0060)
+     - +0.05 (trial 3, after setup repair)
+     - \-
+     - -22.6 (trial 3, both modes, stopped)
+     - \-
+     - \-
+     - \-
+     - \-
