@@ -220,7 +220,9 @@ Hold repair in both modes needed more buffers than the resizer allows
 needs was not measured apart: full_pass_1 repaired functional hold alone
 with 9,336 buffers after one sweep, and trial 3 with both modes started
 from 12,066 failing endpoints against 10,599. A functional-only repair on
-the same tree is the run that would give it. No trial reached a database
+the same tree is the run that would give it. Note that RSZ-0060 is an error,
+so the tree step of the committed flow stops there and writes no database
+until hold needs fewer buffers. No trial reached a database
 after hold repair, so the hold-buffer script was not run on one.
 
 The ``slew_violations`` count of the slack sessions read 0 on every
