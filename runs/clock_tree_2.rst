@@ -98,6 +98,12 @@ Trials
    * - 5
      - 3 without timing repair, for the tree figures
      - see below
+   * - 6
+     - commit 0761644 (no leaf-driver sizing) without timing repair
+     - core_clk 477.0 / 391.2 / 341.5 ps insertion and 145.6 / 123.8 / 114.4 ps
+       skew at SS / TT / FF, host_clk 406.2 / 337.2 / 298.1 and
+       106.1 / 94.3 / 87.7, ring_clk 345.6 / 257.0 / 206.2 and
+       7.8 / 6.0 / 6.1; mean arrival 367 / 255 ps (core) at slow / fast
 
 Figures
 -------
@@ -207,6 +213,11 @@ with a wide non-default rule was not tried: the placement estimate puts every
 clock wire on M5, so it would show no gain before routing, and the routed
 trial that would show it did not fit in the time. Building the tree over all
 registers with clones at its leaves (trial B) was one level deeper.
+
+Trial 6, the committed flow without timing repair, is still worse than
+full_pass_1's tree (145.6 against 130.0 ps of core skew at SS). The likely
+cause is the macro taps: 35 long wires added to nets inside the register
+tree slow the branches behind them. This was not checked path by path.
 
 Macro clock pins are still off. Hung by arrival, the latest lands 104 ps
 after its earliest writer at SS, and the macros widen core_clk's spread from
