@@ -655,16 +655,17 @@ The gates' test enables do not share the placement nets of the scan enable.
 Each clone's SE pin joins a buffer tree of its own, built by location from
 the scan_en port buffer, with at most 16 gates on a leaf buffer.
 
-Each macro clock pin gets its own buffer beside it, fed from the tree net
-whose arrival comes nearest the earliest register that writes the macro.
-The SRAM inputs need 50 ps of hold, and a macro clocked after its writers
-turns that into hold buffers on every data bit. The choice still misses by
-up to about 100 ps on long taps, because its wire model is corrected only
-once.
+Each macro clock pin gets its own buffer beside it, of the nearest leaf
+buffer's size and fed from that leaf's input net. The SRAM inputs need 50 ps
+of hold, and this tap clocks the staging SRAMs about 90 ps after their
+writers at FF, which costs hold buffers on every data bit. Taps chosen by
+arrival were tried and widened the core spread from 152 to 231 ps, so the
+nearest leaf stays.
 
 In shift mode the three roots are delayed towards the latest tree's mean
-arrival, with each root buffer kept only while it brings the worse of the
-slow and fast corners closer. The slow target stops at a mean of 300 ps.
+arrival at the slow corner, up to a mean of 300 ps. Hold repair after the
+tree makes one sweep over the failing endpoints in both modes, and the ECO
+stage repairs what remains with extracted parasitics.
 
 This structure still misses the limits. full_pass_1's core tree read 453 ps
 of insertion and 130 ps of skew at SS in the placement estimate (421 and 130

@@ -239,3 +239,17 @@ after hold repair, so the hold-buffer script was not run on one.
 The ``slew_violations`` count of the slack sessions read 0 on every
 database, also where sign-off found 489 pins, so it is not quoted. The SE
 nets of the new tree were not measured apart.
+
+What the flow takes
+-------------------
+
+The closure run needed a tree step that writes a database, so the flow took
+only the parts of these trials that stood on their own: the SE tree of the
+gates (``flow/scan_enable.tcl``), the shift-clock check
+(``flow/shift_clock_check.tcl``) and the report script's wire values. The
+macro taps by arrival, the two-corner root padding and the raised pass limit
+of hold repair stayed out, since trial 6 read worse than full_pass_1's tree
+and the pass limit led to RSZ-0060. Macro pins are hung as in full_pass_1,
+roots are padded at the slow corner, and hold repair after the tree keeps
+the resizer's default pass limit. The hold that remains, in both modes, is
+repaired by the ECO stage with extracted parasitics.
