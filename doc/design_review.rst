@@ -10,8 +10,9 @@ The plan carries every fix below, as later refined by the model checking
 that covers each finding. At commit f05beb0 every testbench run named below
 passes in the sign-off bench check, the floorplan check passes on the placed
 database of run place_w8, and the first synthesis is recorded in the runs
-folder. The clock tree script has not run yet, since no tree has been built
-for sign-off.
+folder. The clock-tree rows (R12) are judged by the clock tree report on
+the routed database of each full run at SS, TT and FF; the runs folder holds
+its figures.
 
 A second reading of the plan against the requirements gave the rows from R18
 on and the S rows of the last table. Where the design already held, the row
