@@ -60,7 +60,6 @@ foreach inst [$block getInsts] {
 
 # Repair
 remove_fillers
-global_route -start_incremental
 repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold
@@ -82,24 +81,31 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Wires of every net whose pins changed or moved come off
+# Nets whose pins changed or moved, for the record
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
   set name [$net getName]
-  if {[dict exists $signatures $name] && [dict get $signatures $name] eq [net_signature $net]} {
-    continue
+  if {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net]} {
+    incr rerouted
   }
-  if {[$net getWire] ne "NULL"} {
+}
+utl::info FLW 81 "eco: $rerouted nets changed or moved"
+
+# Every signal wire comes off and the whole design is routed again. In
+# closure_1 an incremental global route of the 15,775 changed nets ran
+# single-threaded in maze routing for over 40 minutes, where a full global
+# route takes 10 minutes on the flow's threads.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  incr rerouted
 }
-utl::info FLW 81 "eco: $rerouted nets to route again"
 write_db $::env(RESULTS_DIR)/5_eco_repaired.odb
-global_route -end_incremental
+pin_access
+global_route -congestion_report_file $::env(REPORTS_DIR)/5_eco_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 
 # Routing
 set route_arguments [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
