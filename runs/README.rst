@@ -100,3 +100,23 @@ stage did not produce that figure.
      - \-
      - \-
      - \-
+   * - `eco_trial_1 <eco_trial_1.rst>`_ (ECO on full_pass_1's routed database)
+     - 10f342d
+     - ECO repair (its detailed route stopped by memory)
+     - +0.1 (repair, extracted)
+     - \-
+     - +10.0 (repair, both modes)
+     - \-
+     - \-
+     - \-
+     - \-
+   * - `closure_1 <closure_1.rst>`_
+     - 145416c
+     - ECO repair; the rerouted ECO and sign-off not finished
+     - +0.19 (ECO repair, extracted)
+     - \-
+     - +8.3 (ECO repair, both modes)
+     - 0
+     - 0 (before the ECO)
+     - 84,962 (synthesis)
+     - \-

@@ -9,19 +9,37 @@ is `tailwind_rve`, one flat hard block on ASAP7 with 22 SRAM macros, built with 
 
 ![Routed layout](doc/layout_routed.png)
 
-The picture is the routed design of run `full_pass_1` (`runs/full_pass_1.rst`, RTL of commit 10f342d), drawn from
+The picture is the routed design of run `full_pass_1` (`runs/full_pass_1.rst`, RTL of commit 10f342d, with the power
+grid of that run), drawn from
 its GDS by `scripts/layout_picture.py` with the signal layers up to M4: the twelve FIFO register files in a row
 under the AXI pins, the TX and RX staging pairs, the message table and chunk-state macro at the west, and the
 keep-out in the north-east corner.
 
 ## Status
 
-The design is **not signed off**. The frozen RTL has been taken to GDS (run `full_pass_1`) and one whole sign-off
-run has been made on it in both modes at SS, TT and FF. Function, equivalence, crossings, structure, placement,
-grid, routing, DRC, LVS (traced from the GDS), power, the constraint audits and, after a bench fix, the gate-level runs pass; slack, electrical, IR drop and the clock check (port skew and clock-pin slew) do not,
-and the clock trees still miss the skew and insertion limits on core_clk. Every miss is in `signoff/pending` with
-its figure, and the table below gives each target against its measured figure. This is one flat level, so there is
-no hierarchy for flat timing to cross and the sign-off run's timing is the flat timing.
+The design is **not signed off**. The last whole sign-off run is that of `full_pass_1` (RTL 10f342d): function,
+equivalence, crossings, structure, placement, grid, routing, DRC, LVS, power, the constraint audits and the gate-level
+runs pass there; slack, electrical, IR drop and the clock check do not. Every miss is in `signoff/pending` with its
+figure. This is one flat level, so the sign-off run's timing is the flat timing.
+
+Since then each class of miss has been worked at its cause, and `make signoff` was started from a clean checkout
+(run `closure_1`, `runs/closure_1.rst`):
+
+- The lockup-latch exception stands in `constraints/func.sdc`, and the flow reads the same files through
+  `constraints/flow.sdc`, which adds the shift clock, so repair after the tree and in the ECO sees both modes.
+- An ECO stage (`flow/eco.tcl`) repairs setup, hold in both modes and slew on extracted parasitics and routes again.
+  In `closure_1` it took setup from -147.3 to +0.19 ps and hold from -158.4 to +8.3 ps (flow corners, before its
+  routing).
+- The gates' SE pins have a buffer tree of their own (17 slew misses left before the ECO, against 489).
+- The power grid was redesigned (`runs/power_grid.rst`): 0.83% on VDD and 0.79% on VSS against 2% on full_pass_1's
+  routed database with the new grid.
+- The clock trees still miss: core_clk 503 ps insertion and 166 ps skew at SS in `closure_1`'s tree step (placement
+  estimates), worse than `full_pass_1`. The cause found last is the tree builder's dummy loads (run record
+  `closure_1`, section Clock trees).
+
+`closure_1` has not yet reached a routed ECO database or a sign-off run: the first clone's ECO was stopped by memory,
+and the second clone's ECO (commit 341732a, whole-design reroute) was still routing when this was written. None of the
+`closure_1` figures above is a sign-off figure.
 
 ## RTL freeze
 
@@ -34,8 +52,8 @@ One RTL change was made after the freeze, at commit 145416c. A core reset forget
 and the peer's receive messages that they had started to feed then waited for good, each holding one of the peer's
 256 table entries while its host waited for a completion. The engine now sends a notice put as its first put after
 every core reset, and as a receiver it ends every started receive message on such a put (design review, row S7). The
-change adds 266 flops (a 256-bit started vector, the walk counter and two state flops), and the layout and figures
-below are still those of the frozen RTL.
+change adds 266 flops (a 256-bit started vector, the walk counter and two state flops). Run `closure_1` is the first
+to build it (84,962 cells at synthesis); the sign-off figures in the table below are still those of the frozen RTL.
 
 ## Targets and measured results
 
@@ -49,9 +67,9 @@ on it, unless the row says otherwise.
 | Doorbell to first read request | at most 8 core cycles | at the pins at most 9.28 ns, against 12.53 ns (8 core cycles plus 4 host cycles for the crossing and the AR port register) | bench, seven runs |
 | Size | about 50,000 cells, WINDOW 8 to 24 | 83,067 at synthesis with WINDOW 8, the smallest accepted; the planned size is corrected, not met | freeze, 10f342d |
 | Starting utilization | 52% | 51.3% at the floorplan (core less keep-out) | freeze, 10f342d |
-| Setup at SS, 0.63 V, 100 C, 5% OCV | WNS >= 0 | missed: -423 ps in func at SS (a lockup latch into a host flop's scan input, which functional mode never selects); the ORFS final report gives -74.6 ps over the other paths | sign-off `slack`, `full_pass_1` |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | WNS >= 0 | missed: -423 ps in func at SS (a lockup latch into a host flop's scan input, which functional mode never selects; its exception now stands in `constraints/func.sdc`); the ORFS final report gives -74.6 ps over the other paths | sign-off `slack`, `full_pass_1` |
 | Hold at SS, TT and FF | WNS >= 0 | missed: func -61 / -63 / -74 ps, shift -78 / -73 / -84 ps | sign-off `slack`, `full_pass_1` |
-| Skew / insertion per domain, functional mode | 80 ps / 350 ps | core 130 / 421 ps, host 87 / 342 ps, ring 11 / 317 ps at SS (met at TT and FF except core skew) | `clock_tree_report`, `full_pass_1` |
+| Skew / insertion per domain, functional mode | 80 ps / 350 ps | core 130 / 421 ps, host 87 / 342 ps, ring 11 / 317 ps at SS (met at TT and FF except core skew); `closure_1`'s tree step, placement estimates: core 166 / 503, host 85 / 376, ring 7 / 319 ps at SS | `clock_tree_report`, `full_pass_1` (extracted) and `closure_1` |
 | Global routing | no overflow, signals on M2 to M7 | 0 overflow; detailed routing ended with 0 violations | `full_pass_1` |
 | Routing, LVS, antennas | clean | `routing` and `lvs` pass; the kit has no antenna rules | sign-off, `full_pass_1` |
 | Clock-domain crossings, structure, equivalence, RTL | every crossing listed and of its scheme | pass | sign-off, `full_pass_1` |
@@ -59,11 +77,11 @@ on it, unless the row says otherwise.
 | Slew, capacitance | Liberty's limits | missed: 489 pins at SS, worst 0.57 ns at the gate clones' SE pins against 0.32 | sign-off `electrical`, `full_pass_1` |
 | Hold buffers | under 10% of standard-cell area | 6.95% (13,468 buffers, 982 um2 of 14,121 um2); core 842, host 104, ring 6 um2 | `hold_buffers`, `full_pass_1` |
 | SLVT share | at most 32% of cells | 2.8% (2,778 of 98,340) | `vt_share`, `full_pass_1` |
-| Static IR drop | within 2% per rail | missed: 4.56% VDD, 4.76% VSS at the FIFO register files | sign-off `ir`, `full_pass_1` |
+| Static IR drop | within 2% per rail | missed at sign-off: 4.56% VDD, 4.76% VSS at the FIFO register files (`full_pass_1`); with the new grid on that routed database 0.83% / 0.79% (sign-off `--only ir`, `power_grid`, 5859597) | sign-off `ir`, `full_pass_1` |
 | Gate-level simulation | every run from three random starts and all ones | 24 of 24 runs pass on the synthesized and final netlists, after a bench fix for the cycles before the start-up reset takes effect (the whole run, made before the fix, failed them) | sign-off `--only gatesim`, `full_pass_1` |
 | Scan shift through every chain | every chain | 16 chains of 1,147 to 1,148 (18,367 flops, 2 lockup latches), no failing chain | `scan_shift_sim`, `full_pass_1` |
-| Mutants caught | 85% over all modules, 70% in control logic | 27 of 30 (90%); control logic 18 of 20 | sign-off `mutants`, 10f342d |
-| Coverage | 90% of lines and branches | 99.2% lines, 97.4% branches | sign-off `coverage`, 10f342d |
+| Mutants caught | 85% over all modules, 70% in control logic | 27 of 30 (90%); control logic 19 of 20; the four survivors and their reasons are in `tb/mutant_survivors` | sign-off `mutants`, 3c0081d |
+| Coverage | 90% of lines and branches | 99.1% lines, 97.5% branches | sign-off `coverage`, 683b540 |
 
 ## Building and testing
 
@@ -85,7 +103,9 @@ floorplan check. Other targets:
 | `make bench` | the testbench on the RTL through the sign-off command |
 | `make mutants`, `make coverage` | those sign-off checks alone |
 | `make model` | the two Murphi models (outside CI) |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow stages into `build/flow`; each is redone when the content of its inputs changes |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final` | the flow stages into `build/flow` (the ECO and the final stages in the variant `eco`); each is redone when the content of its inputs changes |
+| `make views` | the hand-off views from the routed database and the sign-off run, each read back |
+| `make exception-counts` | the exceptions of each mode, counted by query on the routed database |
 | `make check-floorplan` | the placed design against the floorplan plan |
 | `make checks-selftest` | each of the project's own measurement scripts on its own bad input |
 | `make signoff` | the flow to GDS, the whole sign-off run and the project's own scripts |
