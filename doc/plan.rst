@@ -1026,6 +1026,14 @@ Hold-buffer area is reported by domain and corner.
 SLVT may take at most 32% of cells, about 16,000. It is kept for the chunk-state
 loop, the aligner rotate and the port paths if they need it.
 
+Hold and setup are closed in two places. The repair after the tree works on
+placement estimates with both modes loaded (the flow's view adds shift_clk
+beside the functional clocks) and makes one sweep of hold buffers. The ECO
+stage then extracts the routed design, repairs setup, hold in both modes and
+slew at the slow and fast corners, and routes the whole design again. The
+hold margin is 10 ps in both. In run closure_1 the sweep after the tree took
+6,601 buffers and the ECO a further 2.7% of the design area.
+
 IR drop
 -------
 
