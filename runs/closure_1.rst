@@ -48,6 +48,10 @@ Stages
    * - ECO repair
      - setup to +0.19 ps (538 endpoints, 286 cells resized, 9 cloned); hold
        of 5,596 endpoints to +8.3 ps (area +2.7%); 15,775 nets changed
+   * - ECO global route (second clone, whole design)
+     - 0 overflow after 11 or more extra iterations, 951,786 um of wire
+   * - ECO detailed route, final report, GDS, sign-off, own scripts
+     - not finished when this record was written
 
 Constraints
 -----------
