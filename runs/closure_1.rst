@@ -50,8 +50,10 @@ Stages
        of 5,596 endpoints to +8.3 ps (area +2.7%); 15,775 nets changed
    * - ECO global route (second clone, whole design)
      - 0 overflow after 11 or more extra iterations, 951,786 um of wire
-   * - ECO detailed route, final report, GDS, sign-off, own scripts
-     - not finished when this record was written
+   * - ECO detailed route
+     - 36,714 violations after the first pass, 41 GB; the later passes, the
+       final report, GDS, sign-off and the own scripts had not run when this
+       record was written
 
 Constraints
 -----------
