@@ -181,9 +181,12 @@ foreach port [get_ports -quiet scan_out*] {
 
 # Lockup latches
 # A lockup latch drives only the scan input of the next segment of its chain,
-# in another domain, and functional mode never selects a scan input. Its
-# paths under the functional clocks are false. They are timed in shift mode.
+# in another domain, and functional mode never selects a scan input. Under
+# the functional clocks its paths are crossings that carry nothing, and they
+# get the bound of every other crossing: a max delay without clock latency
+# and a zero min delay. Shift mode times them under its one clock.
 set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
 if {[llength $lockup_outputs]} {
-  set_false_path -from [get_clocks {core_clk host_clk ring_clk}] -through $lockup_outputs
+  set_max_delay 800 -ignore_clock_latency -through $lockup_outputs -to [get_clocks {core_clk host_clk ring_clk}]
+  set_min_delay 0 -ignore_clock_latency -through $lockup_outputs -to [get_clocks {core_clk host_clk ring_clk}]
 }

@@ -84,28 +84,35 @@ Functional mode
      - 1,208 instances, 32 endpoints, none inside one clock
      - Configuration responses stay stable in ``core_clk`` until
        ``ring_clk`` sees the toggle.
-   * - ``set_false_path``
-     - From the three functional clocks through the lockup latch outputs
-       ``scan_lockup_*/Q``
+   * - ``set_max_delay 800``, ``set_min_delay 0``, both
+       ``-ignore_clock_latency``
+     - Through the lockup latch outputs ``scan_lockup_*/Q``, to the three
+       functional clocks
      - 3 clocks, 2 pins
      - A lockup latch drives only the scan input of the next segment of its
        chain, in another domain, and functional mode never selects a scan
-       input. The paths are timed in shift mode.
+       input. Under the functional clocks these paths are crossings that
+       carry nothing, and they get the bound of every other crossing. Shift
+       mode times them under its one clock.
 
 The held registers are found by their launching clock and their name, so one
 query serves both crossings that leave ``core_clk``. Each exception counts
 only the paths that end in the clock it names, which is why 1,208 registers
 give 163 endpoints towards ``host_clk`` and 32 towards ``ring_clk``.
 
-The lockup-latch exception stands in ``constraints/func.sdc`` only since
+The lockup-latch exception has stood in ``constraints/func.sdc`` since
 commit c071996. The sign-off run of ``full_pass_1`` was made before it and
 reported the path from ``scan_lockup_14_941`` as a setup miss of 423 ps in
-functional mode. Both latches cross domains (``scan_lockup_14_941`` from a
-``core_clk`` gate to a ``host_clk`` flop, ``scan_lockup_15_947`` from a
-``host_clk`` gate to a ``ring_clk`` flop), so the false path covers no path
-inside one clock. Traced through the repair buffers in the netlist of
-``full_pass_1``, each latch output ends at exactly one pin, the ``SI`` of
-``u_host_axi.axi_araddr[9]`` and of ``u_ring_node.ring_out_data[28]``.
+functional mode, timed as a single-cycle path between the two clocks. At
+first the exception was a false path. Sign-off's crossing check then found
+these two crossings without a bound, since a false path overrides a max
+delay, so the exception is now the crossings' own bound. Both latches cross
+domains (in ``closure_1``, ``scan_lockup_14_974`` from ``core_clk`` to a
+``host_clk`` flop, ``scan_lockup_15_964`` from ``host_clk`` to a
+``ring_clk`` flop), so the bound covers no path inside one clock. Each
+latch output ends at exactly one pin, the ``SI`` of
+``u_host_axi.axi_araddr[24]`` and of ``u_ring_node.ring_out_data[30]`` in
+the scan chain listing of ``closure_1``.
 
 
 Shift mode
