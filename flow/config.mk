@@ -55,8 +55,11 @@ export PRE_CTS_TCL = flow/pre_cts.tcl
 # The trees start at the root nets that flow/pre_cts.tcl puts behind one
 # buffer at each clock pin. Gated nets get no tree of their own, because each
 # gate clone drives its registers directly, and the gates are clustered like
-# registers so that both reach their sinks at the same level.
+# registers so that both reach their sinks at the same level. Buffers every
+# 50 um along the tree's wires shorten its long branches, such as one of
+# 120 um over the write engine's SRAMs that clocked eight leaves 112 ps late.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+	-distance_between_buffers 50 \
 	-sink_clustering_size 24 -sink_clustering_max_diameter 60 \
 	-macro_clustering_size 24 -macro_clustering_max_diameter 60 \
 	-clk_nets {core_clk_root host_clk_root ring_clk_root}

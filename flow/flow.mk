@@ -71,8 +71,10 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts.sha1
 # was still 45 ps short after 20 minutes, so the global-route stage routes
 # only. What the routes change is repaired by the ECO below, on extracted
 # parasitics rather than global-route estimates. Detailed routing takes most
-# of the machine, with its own pinned thread count.
-ROUTE_CORES ?= 14
+# of the machine, with its own pinned thread count. At 14 threads it grew to
+# 41 GB in closure_1 and to 43 GB in the ECO's first passes, near the
+# machine's 47 GB, so it runs at 12.
+ROUTE_CORES ?= 12
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb
 	$(ORFS) do-route SKIP_INCREMENTAL_REPAIR=1 NUM_CORES=$(ROUTE_CORES)
