@@ -120,3 +120,13 @@ stage did not produce that figure.
      - 0 (before the ECO)
      - 84,962 (synthesis)
      - \-
+   * - `clock_tree_3 <clock_tree_3.rst>`_ (trials on closure_1's placement)
+     - 145416c
+     - clock tree only, before timing repair
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
