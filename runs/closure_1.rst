@@ -17,6 +17,11 @@ base stages of the first over unchanged (their checksum stamps matched, so
 ``make`` redid nothing before the ECO) and ran ``make signoff`` from the ECO
 on. Every figure below comes from one of those two builds.
 
+The second clone's ECO detailed route was stopped in its second pass, when
+the session that ran it ended, and was not resumed: run release_1 (record
+``release_1``) starts again from a fresh clone of a later commit. So
+closure_1 gave no sign-off verdict.
+
 Stages
 ------
 
