@@ -76,6 +76,10 @@ load.
 Trials
 ------
 
+The trial session is ``runs/clock_tree_3/tree_trial.tcl``. Its ``POST_PART``
+is the first 101 lines of ``flow/post_cts.tcl`` at commit 9a6e768, which
+end with the detailed placement after the root buffers are put back.
+
 .. list-table::
    :header-rows: 1
 
@@ -133,12 +137,68 @@ the tree's wires shorten the long branches and take 13 to 14 ps off the
 skew at each corner, and ``flow/config.mk`` now passes
 ``-distance_between_buffers 50`` (commit 9a6e768).
 
+Leaf padding
+------------
+
+Since the spread lies inside each tree, the third trial pads the early
+leaves instead of reshaping the tree. ``runs/clock_tree_3/leaf_padding.tcl``
+takes the v2 database, finds for every register of core_clk and host_clk
+the buffer that drives its leaf or its gate clone (the padding point),
+and puts a chain of BUFx4 buffers ahead of each padding point, so that the
+latest register behind it comes near the latest register of its clock. The
+macros are left out of the target and keep their own taps. One buffer
+ahead of the earliest point measured the stage delay at SS: 29.4 ps on
+core_clk and 29.8 ps on host_clk.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Buffers (core / host)
+     - core skew SS / TT / FF (ps)
+     - core insertion SS / TT / FF (ps)
+     - host skew SS / TT / FF (ps)
+     - host insertion SS (ps)
+   * - v2, no padding
+     - 0 / 0
+     - 152.3 / 142.7 / 139.4
+     - 485.8 / 411.7 / 371.1
+     - 85.0 / 73.7 / 68.8
+     - 375.6
+   * - v5, count rounded down, macros in the target
+     - 720 / 124
+     - 77.3 / 87.3 / 96.3
+     - 483.4 / 409.3 / 368.6
+     - 60.2 / 55.8 / 55.0
+     - 457.2
+   * - v6, count rounded, registers only in the target
+     - 751 / 37
+     - 84.4 / 83.2 / 86.7
+     - 494.1 / 411.8 / 365.4
+     - 64.4 / 59.0 / 55.2
+     - 385.8
+
+Padding halves the core_clk skew at each corner and leaves its latest
+register where it was, since that register sets the target. The counts come
+from SS alone, and a buffer's delay shrinks faster towards FF than the wire
+delay it makes up for, so the FF skew is the highest in v5. Rounding to the
+nearest count evens the corners out in v6, which misses 80 ps by 3 to 7 ps.
+
+The trial stopped short of the flow. The core mean arrival rises from
+about 390 to 460 ps at SS, away from host_clk and ring_clk, and in shift
+mode the one tester clock then sees that offset between the trees, which
+hold repair would have to make up. Timing repair, routing and sign-off were
+not run on a padded tree, so its effect on hold buffers and setup is not
+known. The insertion limit of 350 ps stays missed either way.
+
 What is still open
 ------------------
 
-The core_clk skew stays near 140 to 150 ps against 80, and its insertion
-near 490 ps against 350. What would reach the target is a tree of another
-shape, not a setting of this one:
+Without padding, the core_clk skew stays near 140 to 150 ps against 80,
+and its insertion near 490 ps against 350. Padding brings the skew to
+within 7 ps of the target at the tree step, and needs a whole run with
+repair in both modes before it goes into the flow. The insertion needs a
+tree of another shape, not a setting of this one:
 
 - a trunk from the west pin to the centre of the core sinks on M6 and M7,
   with the level-4 taps spread over the whole die, including the east half
