@@ -124,8 +124,10 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
-extract_and_read $::env(RESULTS_DIR)/5_eco_after.spef
-report_state after
-
+# Extraction drops the router's patches, which then fail the minimum-area
+# and spacing rules, so the database is written first.
 write_db $::env(RESULTS_DIR)/5_route.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+
+extract_and_read $::env(RESULTS_DIR)/5_eco_after.spef
+report_state after
