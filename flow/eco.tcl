@@ -37,6 +37,25 @@ proc report_state {label} {
 extract_and_read $::env(RESULTS_DIR)/5_eco_before.spef
 report_state before
 
+# A net that the repair changes loses its extracted parasitics, and on a
+# routed design the repair's own estimate gives it none (OpenROAD issue 6064,
+# "RSZ: extract parasitics for repair timing and repair design inside rsz
+# code"), so new and changed nets were timed without wire. In release_1 the
+# repair reached +0.07 ps of setup slack and the rerouted design -106.6 ps.
+# The placement estimate is made the source for changed nets, and the
+# extracted parasitics are read again over it for every net that stays.
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_before.spef
+}
+report_state reread
+
+# The full reroute below moves every wire again, which cost 21 ps of hold at
+# FF in release_1 after a 10 ps margin; the ECO repairs with 20 ps of setup
+# margin and 15 ps of hold margin.
+set ::env(SETUP_SLACK_MARGIN) 20
+set ::env(HOLD_SLACK_MARGIN) 15
+
 # What each net connects and where each cell stands, to find the nets to reroute
 proc net_signature {net} {
   set pins {}
@@ -63,6 +82,8 @@ remove_fillers
 repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold
+report_state repaired
+report_parasitic_annotation
 
 # Legalize only the new and resized cells
 set locked {}
