@@ -130,3 +130,13 @@ stage did not produce that figure.
      - \-
      - \-
      - \-
+   * - `release_1 <release_1.rst>`_ (make signoff --record from a fresh clone of 9a6e768)
+     - 145416c
+     - sign-off (SIGNOFF FAIL, 21 checks passed)
+     - -106.6 (sign-off)
+     - -4.2 (ECO, extracted)
+     - -82.4 (sign-off, shift at FF)
+     - 0
+     - routing and drc fail (patches dropped by the ECO's extraction)
+     - 84,962 (synthesis)
+     - 15,030 (sign-off)

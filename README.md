@@ -17,29 +17,23 @@ keep-out in the north-east corner.
 
 ## Status
 
-The design is **not signed off**. The last whole sign-off run is that of `full_pass_1` (RTL 10f342d): function,
-equivalence, crossings, structure, placement, grid, routing, DRC, LVS, power, the constraint audits and the gate-level
-runs pass there; slack, electrical, IR drop and the clock check do not. Every miss is in `signoff/pending` with its
-figure. This is one flat level, so the sign-off run's timing is the flat timing.
+The design is **not signed off**. The last whole sign-off run is run `release_1` (run record release_1):
+`make signoff SIGNOFF_FLAGS=--record` from a fresh clone of commit 9a6e768 (RTL 145416c), which gave
+**SIGNOFF FAIL** with 21 checks passed. It failed routing, drc and lvs, because the ECO wrote its database after an
+extraction that drops the router's patches (fixed in commit 685dac6); slack (setup -106.6 ps at SS, functional hold
+-14.4 ps at FF, shift hold -82.4 ps at FF); electrical (60 slew pins at SS); and clocks (core_clk port skew
+95.9 ps against 53.3). Every miss stands in `signoff/pending` with its figure, cause and the attempts made on it.
+The figures of `runs/signoff.csv` are that run's. This is one flat level, so the sign-off run's timing is the flat
+timing.
 
-Since then each class of miss has been worked at its cause, and `make signoff` was started from a clean checkout
-(run `closure_1`, `runs/closure_1.rst`):
+Since `release_1`, two causes were found and fixed, and run `release_2` builds them from an empty folder:
 
-- The lockup-latch exception stands in `constraints/func.sdc`, and the flow reads the same files through
-  `constraints/flow.sdc`, which adds the shift clock, so repair after the tree and in the ECO sees both modes.
-- An ECO stage (`flow/eco.tcl`) repairs setup, hold in both modes and slew on extracted parasitics and routes again.
-  In `closure_1` it took setup from -147.3 to +0.19 ps and hold from -158.4 to +8.3 ps (flow corners, before its
-  routing).
-- The gates' SE pins have a buffer tree of their own (17 slew misses left before the ECO, against 489).
-- The power grid was redesigned (`runs/power_grid.rst`): 0.83% on VDD and 0.79% on VSS against 2% on full_pass_1's
-  routed database with the new grid.
-- The clock trees still miss: core_clk 503 ps insertion and 166 ps skew at SS in `closure_1`'s tree step (placement
-  estimates), worse than `full_pass_1`. The cause found last is the tree builder's dummy loads (run record
-  `closure_1`, section Clock trees).
-
-`closure_1` has not yet reached a routed ECO database or a sign-off run: the first clone's ECO was stopped by memory,
-and the second clone's ECO (commit 341732a, whole-design reroute) was still routing when this was written. None of the
-`closure_1` figures above is a sign-off figure.
+- Shift-mode hold between the trees was never repaired: the functional zero min delays on the synchronizer inputs
+  name no launch clock, so in the flow's constraints they also covered the tester clock's paths. A min delay of
+  zero from `shift_clk`, with clock latency, now restores the hold check there (commit 7bfe353).
+- The ECO's repair timed the nets it changed without wire, and lost 107 ps of setup when they were routed. The
+  extracted parasitics are now read again over a placement estimate, and the ECO repairs with margins (commit
+  045a62e).
 
 ## RTL freeze
 
