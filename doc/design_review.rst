@@ -2,9 +2,9 @@
 Tailwind-RVE design review
 ==========================
 
-Before design work the plan was reviewed against the requirements by readers
-who had no part in it and were given only the requirements and the plan. They
-worked concrete cases through it and reported only faults they could show.
+Before design work the plan was read against the requirements in separate
+passes that were given only the requirements and the plan. Each pass worked
+concrete cases through the plan and kept only the faults it could show.
 The plan carries every fix below, as later refined by the model checking
 (the plan, section Model checking). The last column names the test or run
 that covers each finding. At commit f05beb0 every testbench run named below
