@@ -81,7 +81,13 @@ foreach inst [$block getInsts] {
 remove_fillers
 repair_design_helper
 repair_timing_helper -setup
-repair_timing_helper -hold
+# repair_timing counts its passes by the endpoints it works on, and stops
+# once the count passes -max_passes (10,000 by default) at the end of a
+# sweep. With about 10,800 hold endpoints after the tree, every repair so
+# far stopped after one sweep of one buffer an endpoint (RSZ-0064), far from
+# the buffer budget. The ECO's hold repair sweeps until it converges or
+# reaches the buffer budget.
+repair_timing_helper -hold -max_passes 1000000
 report_state repaired
 report_parasitic_annotation
 
