@@ -154,6 +154,21 @@ functional clocks and ``shift_clk`` (4 clocks), because the two sets never
 run together. The other 15 exceptions are those of functional mode with the
 same counts.
 
+Since commit 7bfe353 it adds two more, for shift mode's hold between the
+trees. The functional zero minimum delays on the synchronizer inputs (the
+gray pointers' and the levels' first stages) name no launch clock, so in this
+file they also covered the paths of ``shift_clk`` into those inputs, which
+then met hold without clock latency, and no repair saw the shift-mode misses
+that sign-off reported there (-78 to -82 ps in run release_1).
+``set_min_delay 0 -from [get_clocks shift_clk]`` to the same two groups of
+inputs, with clock latency, is the more specific exception for those paths
+and gives the same required time as shift mode's ordinary hold check: on one
+gray-pointer bit, with 50 ps of latency set at the launch flop and 120 ps at
+the capture flop, both read -39.41 ps of slack (run record release_2). These
+two are no exceptions of a sign-off mode; they make the flow's view of shift
+mode equal to sign-off's. The file also gives the functional pins shift
+mode's input and output delays, as ``constraints/shift.sdc`` does.
+
 
 Exceptions inside one clock
 ===========================

@@ -157,8 +157,14 @@ foreach clock $clocks {
 # Timing repair
 # Each gate clone adds a load to its enable net, and those nets reach the
 # clones at the leaves of the tree, so slew and fanout are repaired first.
+# repair_timing counts its passes by the endpoints it works on and stops once
+# that count passes -max_passes (10,000 by default) at the end of a sweep, so
+# with about 10,800 hold endpoints it stopped after one sweep of one buffer an
+# endpoint (RSZ-0064 at -131 ps in release_2). Hold repair sweeps until it
+# converges, as in the ECO, where it took hold from -122 to -4 ps.
 repair_design_helper
-repair_timing_helper
+repair_timing_helper -setup
+repair_timing_helper -hold -max_passes 1000000
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
