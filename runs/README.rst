@@ -140,3 +140,13 @@ stage did not produce that figure.
      - routing and drc fail (patches dropped by the ECO's extraction)
      - 84,962 (synthesis)
      - 15,030 (sign-off)
+   * - `release_2 <release_2.rst>`_ (make signoff --record, fresh clone; ECO of f0ceaec)
+     - 145416c
+     - sign-off (SIGNOFF FAIL, 22 checks passed)
+     - -189.4 (sign-off)
+     - -10.5 (ECO, extracted)
+     - -68.5 (sign-off, FF)
+     - 0
+     - 0 (routing, drc and lvs pass)
+     - 84,962 (synthesis)
+     - 15,498 (sign-off)

@@ -92,3 +92,134 @@ Stages
    * - detailed route
      - 0 violations, 688,307 um of wire; 40.0 GB peak on 12 threads
      - 41 min
+   * - ECO
+     - on extracted parasitics: setup -155.1 ps, hold -122.3 ps, setup TNS
+       -31.5 ns (the same after the second read over the estimate); repair:
+       setup +20.3 ps (20 ps margin, 387 cells resized, 19 buffers), hold
+       -4.1 ps after sweeping to convergence, 197 drivers unannotated;
+       legalization moved cells 0.1 um on average and 26 um at most, 22,057
+       nets changed; full reroute: 925,578 um of global route, 0 violations
+       after eight passes, 41.3 GB peak; extracted again: setup -189.45 ps,
+       hold -68.52 ps, TNS -10.5 ns
+     - 55 min
+   * - finish and sign-off
+     - GDS; ``signoff run --record`` on 12 threads
+     - 45 min
+
+The hold repair reported 2,233 buffers, but the final database holds 24,357
+instances named ``holdN`` (``scripts/hold_buffers.tcl``), 10,654 of them
+``HB4xp67``. The resizer resets its count when it backs out a buffer, so its
+own totals are low. The ECO reads the database without the flow's
+``DONT_USE_CELLS``, so its repair could use the delay cells (``HB*xp67``)
+and a few ``x1p5`` cells that the flow bars. Routing, drc and lvs pass with
+them.
+
+Sign-off
+--------
+
+``signoff run signoff/tailwind_rve.toml --record -j 12`` gave **SIGNOFF
+FAIL**, 22 checks passed. Routing, drc and lvs failed only because their
+pending rows from release_1 had nothing left under them, and the pending
+row of output hold in shift mode likewise. The real misses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - release_1
+     - release_2
+   * - setup, func, SS
+     - -106.6 ps, 292 endpoints
+     - -189.4 ps, 297 endpoints
+   * - hold, func, TT / FF
+     - -5.4 / -14.4 ps
+     - -31.8 / -68.5 ps (478 endpoints at FF); SS met
+   * - hold, shift, SS / TT / FF
+     - -78.3 / -79.7 / -82.4 ps, at the crossings between trees
+     - met / -31.8 / -68.5 ps, the functional paths; the crossings pass
+   * - output hold, shift, FF
+     - -2.9 ps
+     - met
+   * - electrical
+     - slew at 60 / 11 / 8 pins, 29.6 fF at one pin
+     - slew at 162 / 71 / 61 pins (0.80 ns), 23.17 fF at one pin
+   * - port skew, core_clk, SS
+     - 95.9 ps against 53.3
+     - 144.3 ps
+   * - clock-pin slew, TT
+     - 62.8 ps at 9 pins
+     - 116.0 ps at 11 pins
+   * - routing, drc, lvs
+     - fail (patches dropped)
+     - pass
+
+The figures of ``runs/signoff.csv`` are now this run's: 84,940 cells at
+synthesis, 15,498 um2 of standard cells, 734,600 um of wire, 153.1 mW.
+``runs/release_2/signoff_summary.txt`` has the verdict lines.
+
+What the reroute did
+--------------------
+
+The ECO's repair ends with setup at +20.3 ps and hold at -4.1 ps on its own
+view. It then takes every signal wire off, clock nets included, and routes
+the design again. The clock tree report on the same design before and after
+shows what that costs (``runs/release_2/clock_tree_before_eco.txt`` and
+``clock_tree_final.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - core_clk
+     - before the ECO
+     - final
+   * - insertion SS / TT / FF (ps)
+     - 471.5 / 393.8 / 351.9
+     - 560.5 / 479.7 / 436.6
+   * - skew SS / TT / FF (ps)
+     - 175.7 / 158.0 / 150.7
+     - 261.2 / 240.6 / 232.3
+
+host_clk went from 83.6 to 74.5 ps of skew at SS, and ring_clk stayed at
+10 ps. The worst setup path after the reroute starts at ``done_ptr[3]``,
+whose inverter drives 15 loads; the net's far end sees 544 ps of slew and
+178 ps of wire. The worst slew pins (0.80 ns) sit on nets of the same kind.
+Each ECO so far has repaired one set of routes and signed off another.
+The next ECO keeps the wires and guides of every net whose pins did not
+change, clock nets first, and routes only the nets that its repair changed,
+as the sign-off command's notes on closing advise for ASAP7 (there, an ECO
+that took every wire off but kept the guides stayed within 7 ps). That stage has not been written or run.
+
+The core tree
+-------------
+
+``runs/release_2/tree_wires.tcl`` lists every tree buffer with the distance
+to its driver, on this run's tree-step database
+(``runs/release_2/tree_wires.txt``). The register tree's last-level buffers
+stand near the die's centre line (x = 142 to 153 um) and drive their leaves
+over 80 to 146 um of unbuffered wire: ``clkbuf_4_14_0`` at (142.7, 79.0) has
+nine leaves at x = 56 to 97 um, reached 77 ps after its output, and
+``clkbuf_4_6_0`` at (152.8, 129.2) has 14 loads up to x = 265 um, reached
+111 ps after its output. The buffer distance of 50 um does not reach these
+nets. This is the core_clk skew at the tree step, before any reroute. The
+fix, branch buffers placed at their leaves' centre or repeaters on those
+nets, has not been tried.
+
+The tree step's hold repair
+---------------------------
+
+The tree step's hold repair stopped after one sweep at -131 ps (RSZ-0064)
+with the buffer budget far from used, in this run as in full_pass_1 and
+release_1. ``repair_timing`` counts its passes by the endpoints that it
+works on and stops once the count passes ``-max_passes`` (10,000 by default)
+at the end of a sweep. With 10,796 hold endpoints the first sweep ends the
+repair, one buffer an endpoint. The ECO's hold repair with ``-max_passes
+1000000`` (commit f0ceaec) swept until no buffer helped and took hold from
+-122.3 to -4.1 ps. Commit 90564f7 gives the tree step the same setting; no
+run has used it yet.
+
+What was not run
+----------------
+
+``signoff run --release`` was not run, since the run fails. The leaf
+repeaters, the ECO that keeps unchanged routes and the tree-step hold
+setting of commit 90564f7 have not been run.
