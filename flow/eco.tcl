@@ -38,7 +38,7 @@ extract_and_read $::env(RESULTS_DIR)/5_eco_before.spef
 report_state before
 
 # A net that the repair changes loses its extracted parasitics, and on a
-# routed design the repair's own estimate gives it none (OpenROAD issue 6064,
+# routed design the repair's own estimate gives it none (OpenROAD report 6064,
 # "RSZ: extract parasitics for repair timing and repair design inside rsz
 # code"), so new and changed nets were timed without wire. In release_1 the
 # repair reached +0.07 ps of setup slack and the rerouted design -106.6 ps.

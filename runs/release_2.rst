@@ -46,7 +46,7 @@ Three causes found in release_1's misses were fixed before this run:
 3. **The ECO's repair timed the nets it changed without wire** (commit
    045a62e). After extraction the ECO read the SPEF and repaired; a net that
    the repair changes loses its extracted parasitics, and on a routed design
-   the resizer's own estimate gives it none (OpenROAD issue 6064, "RSZ:
+   the resizer's own estimate gives it none (OpenROAD report 6064, "RSZ:
    extract parasitics for repair timing and repair design inside rsz
    code"). In release_1 the repair reached +0.07 ps of setup slack and the
    rerouted design -106.6 ps. The ECO now makes the placement estimate,
@@ -156,6 +156,41 @@ row of output hold in shift mode likewise. The real misses:
 The figures of ``runs/signoff.csv`` are now this run's: 84,940 cells at
 synthesis, 15,498 um2 of standard cells, 734,600 um of wire, 153.1 mW.
 ``runs/release_2/signoff_summary.txt`` has the verdict lines.
+
+The project's own scripts
+-------------------------
+
+``make signoff`` ran the clock tree report after the sign-off run and
+stopped at its misses, so the other scripts ran afterwards on the same
+build folder with ``make -k hold-buffers vt-share utilization reset-xcheck
+scan-shift``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Result
+   * - ``clock_tree_report``
+     - misses core_clk insertion (560.5 / 479.7 / 436.6 ps at SS / TT / FF)
+       and skew (261.2 / 240.6 / 232.3 ps); host_clk and ring_clk met
+   * - ``hold_buffers``
+     - miss: 13.46% of standard-cell area (24,357 buffers, 2,086 um2),
+       core_clk 11.68%, host_clk 1.14%, ring_clk 0.08%; needed by the hold
+       checks 0.98 / 2.10 / 4.07% at SS / TT / FF (shift mode alone 0.08%),
+       by none 9.39%
+   * - ``vt_share``
+     - pass: 2.87% SLVT (3,191 of 111,124 cells)
+   * - ``utilization``
+     - pass: 51.84% at the floorplan
+   * - ``reset_xcheck``
+     - pass: no unknown among 30 control outputs after reset
+   * - ``scan_shift_sim``
+     - pass: 16 chains of 1,164 to 1,165 flops, 2 lockup latches, no
+       failing chain
+
+Most hold buffers are needed by no check on the final database. They were
+inserted on the clock arrivals of the tree step and of the ECO's view, which
+the full reroute then moved.
 
 What the reroute did
 --------------------

@@ -38,6 +38,8 @@ What is open, each row in `signoff/pending` with its figure, cause and attempts:
   repaired on. Its reroute also moved core_clk's insertion at SS from 471.5 to 560.5 ps and its skew from 175.7 to
   261.2 ps. The next ECO must keep the routes of the nets it does not change.
 - Slew at 162 pins at SS (0.80 ns against 0.32) and one pin of capacitance, on nets that the reroute made long.
+- Hold buffers take 13.46% of the standard-cell area against 10%. 9.39% are needed by no corner's hold check on the
+  final database, because they were inserted for the clock arrivals before the reroute.
 - Clocks: core_clk port skew 144.3 ps against 53.3, clock-pin slew 116.0 ps against 60 at 11 pins, core_clk insertion
   and skew against 350 and 80 ps at every corner. The register tree's last-level buffers stand on the die's centre line
   and drive leaves up to 146 um away (run record release_2, section The core tree).
@@ -81,12 +83,12 @@ sign-off run, unless the row says otherwise.
 | Clock-domain crossings, structure, equivalence, RTL | every crossing listed and of its scheme | pass | sign-off, `release_2` |
 | Port skew, clock-pin slew | registers on port paths within 5% of the period of the mean; 60 ps | missed: core_clk 144.3 ps against 53.3 at 151 of 873 port registers; 116.0 ps at 11 clock pins at TT | sign-off `clocks`, `release_2` |
 | Slew, capacitance | Liberty's limits | missed: 162 pins at SS, worst 0.80 ns against 0.32; 23.17 fF against 23.04 at one pin | sign-off `electrical`, `release_2` |
-| Hold buffers | under 10% of standard-cell area | not yet measured on `release_2` at this commit (its report was still running); 24,357 instances named holdN in its final netlist; `full_pass_1`: 6.95% | `hold_buffers`, `release_2` |
-| SLVT share | at most 32% of cells | not yet measured on `release_2` at this commit; `full_pass_1`: 2.8% | `vt_share`, `release_2` |
+| Hold buffers | under 10% of standard-cell area | missed: 13.46% (24,357 buffers, 2,086 um2 of 15,498 um2); core 1,810, host 176, ring 13 um2; only 0.98 / 2.10 / 4.07% are needed by the hold checks at SS / TT / FF, and 9.39% by none | `hold_buffers`, `release_2` |
+| SLVT share | at most 32% of cells | 2.87% (3,191 of 111,124) | `vt_share`, `release_2` |
 | Static IR drop | within 2% per rail | 0.83% on VDD, 0.79% on VSS | sign-off `ir`, `release_2` |
 | Power, workload at TT | reported, no limit | 153.1 mW (106.2 mW internal) | sign-off `power`, `release_2` |
 | Gate-level simulation | every run from three random starts and all ones | 24 of 24 runs pass on the synthesized and final netlists | sign-off `gatesim`, `release_2` |
-| Scan shift through every chain | every chain | not yet run on `release_2` at this commit; `full_pass_1`: 16 chains, no failing chain | `scan_shift_sim`, `release_2` |
+| Scan shift through every chain | every chain | 16 chains of 1,164 to 1,165 (18,633 flops, 2 lockup latches), no failing chain | `scan_shift_sim`, `release_2` |
 | Mutants caught | 85% over all modules, 70% in control logic | 27 of 30 (90%); control logic 19 of 20 (95%); the survivors and their reasons are in `tb/mutant_survivors` | sign-off `mutants`, `release_2` |
 | Coverage | 90% of lines and branches | 99.1% lines, 97.5% branches | sign-off `coverage`, `release_2` |
 
