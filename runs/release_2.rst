@@ -235,9 +235,18 @@ over 80 to 146 um of unbuffered wire: ``clkbuf_4_14_0`` at (142.7, 79.0) has
 nine leaves at x = 56 to 97 um, reached 77 ps after its output, and
 ``clkbuf_4_6_0`` at (152.8, 129.2) has 14 loads up to x = 265 um, reached
 111 ps after its output. The buffer distance of 50 um does not reach these
-nets. This is the core_clk skew at the tree step, before any reroute. The
-fix, branch buffers placed at their leaves' centre or repeaters on those
-nets, has not been tried.
+nets. This is the core_clk skew at the tree step, before any reroute.
+
+``runs/release_2/branch_move.tcl`` tried the simplest fix on the tree-step
+database: each core_clk tree buffer whose loads' centre lies more than
+40 um away is moved there and legalized, and the register arrivals are read
+before and after at the slow corner on placement estimates
+(``runs/release_2/branch_move.txt``). Eight buffers moved, among them
+``clkbuf_4_14_0`` by 128 um and ``clkbuf_4_6_0`` by 88 um. The spread of
+core_clk's register arrivals fell from 182.7 to 144.5 ps and its latest
+arrival from 485.2 to 447.0 ps, the earliest staying at 302.5 ps. With a
+20 um threshold 22 buffers moved, for 146.1 ps. The trial has no timing
+repair, routing or sign-off behind it, and the moves are not in the flow.
 
 The tree step's hold repair
 ---------------------------
