@@ -49,7 +49,7 @@ SIGNOFF_FLAGS ?=
 
 signoff: final
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff/tailwind_rve; verdict=$$?; \
-	$(MAKE) checks; checks=$$?; \
+	$(MAKE) -k checks; checks=$$?; \
 	exit $$((verdict | checks))
 
 # the placed design and the flow's settings against the floorplan plan

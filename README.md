@@ -46,7 +46,8 @@ What is open, each row in `signoff/pending` with its figure, cause and attempts:
 
 The tree step's hold repair stopped after one sweep in every run so far, because `repair_timing` counts its passes
 by the endpoints it works on. Commit 90564f7 lets it sweep to convergence, as the ECO already does; no run has used it
-yet. This is one flat level, so the sign-off run's timing is the flat timing. Release 1.0 has not been made: the
+yet. The ECO reads its libraries without the flow's dont-use list, so its repair placed 10,654 `HB4xp67` delay cells
+that the earlier stages bar (they route and pass DRC). This is one flat level, so the sign-off run's timing is the flat timing. Release 1.0 has not been made: the
 release run and `signoff run --release` wait for SIGNOFF PASS.
 
 ## RTL freeze
