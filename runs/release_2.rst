@@ -192,6 +192,43 @@ Most hold buffers are needed by no check on the final database. They were
 inserted on the clock arrivals of the tree step and of the ECO's view, which
 the full reroute then moved.
 
+Hand-off views
+--------------
+
+``make -j4 views`` built every view from the final database and the sign-off
+run's parasitics, and each read-back passed (``runs/excerpts/views_readback.txt``).
+The Liberty models' port arcs against the block's own timing at the same
+corner (``runs/excerpts/views_port_arcs.txt``), at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port, arc
+     - model (ps)
+     - block (ps)
+     - block without derates (ps)
+   * - ``axi_rdata[0]``, setup
+     - -147.3
+     - -131.9
+     - -147.3
+   * - ``db_desc[0]``, hold
+     - 135.6
+     - 164.5
+     - 135.6
+   * - ``cq_data[0]``, latest clock to output
+     - 472.4
+     - 478.7
+     - 455.9
+   * - ``net_rx_ready``, earliest clock to output
+     - 707.5
+     - 494.9
+     - 520.9
+
+The models carry no OCV, and each output has only its latest clock-to-output
+table, which a top would use for hold too. The integration notes, section
+Timing models, give the margin that the chip must keep for both.
+``make views-selftest`` was not run on this run's database.
+
 What the reroute did
 --------------------
 
