@@ -150,3 +150,13 @@ stage did not produce that figure.
      - 0 (routing, drc and lvs pass)
      - 84,962 (synthesis)
      - 15,498 (sign-off)
+   * - `release_2 <release_2.rst>`_ tree step with branch move and converged hold repair (on release_2's placement)
+     - 145416c
+     - global route
+     - -104.1 (global route)
+     - -29.3
+     - +6.5 (tree step, flow view)
+     - 0
+     - \-
+     - \-
+     - \-

@@ -298,9 +298,46 @@ repair, one buffer an endpoint. The ECO's hold repair with ``-max_passes
 -122.3 to -4.1 ps. Commit 90564f7 gives the tree step the same setting; no
 run has used it yet.
 
+Tree step and global route with both fixes
+-------------------------------------------
+
+After release_2, the tree step and the global route ran again on release_2's
+placed database (copied), with the hold repair sweeping to convergence
+(commit 90564f7) and the branch move of ``flow/branch_move.tcl`` after the
+tree, through ORFS ``do-cts`` and ``do-grt`` at 8 threads. Eight core_clk
+tree buffers moved (FLW-0082), as in the trial above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - release_2
+     - with both fixes
+   * - core_clk register arrivals at SS, placement estimates (ps)
+     - 302.5 to 485.2, spread 182.7
+     - 302.5 to 447.0, spread 144.5
+   * - hold after the tree step's repair (ps)
+     - -131.1, one sweep (RSZ-0064)
+     - +6.5 after legalization (+10.0, the margin, at the end of repair)
+   * - hold buffers the repair reported, area growth
+     - 5,853, +3.6%
+     - 17,184, +6.3%
+   * - setup after the tree step (ps)
+     - +0.018
+     - -7.78 after legalization, TNS -0.13 ns
+   * - global route: overflow, wire, setup (ps), TNS (ns)
+     - 0, 865,484 um, -107.3, -29.8
+     - 0, 914,228 um, -104.1, -29.3
+
+Hold now closes at the tree step, at the price of three times the buffers
+that one sweep placed, which puts the hold-buffer share at risk before the
+ECO adds its own. The branch move takes 38 ps off the core_clk spread. Setup
+at global route is about the same. Neither detailed routing, the ECO nor
+sign-off has run on this database, and the hold-buffer share was not
+measured on it.
+
 What was not run
 ----------------
 
-``signoff run --release`` was not run, since the run fails. The leaf
-repeaters, the ECO that keeps unchanged routes and the tree-step hold
-setting of commit 90564f7 have not been run.
+``signoff run --release`` was not run, since the run fails. The ECO that keeps unchanged routes has not been written, and the tree step
+of commit 90564f7 with the branch move has run only to global route.

@@ -45,8 +45,11 @@ What is open, each row in `signoff/pending` with its figure, cause and attempts:
   and drive leaves up to 146 um away (run record release_2, section The core tree).
 
 The tree step's hold repair stopped after one sweep in every run so far, because `repair_timing` counts its passes
-by the endpoints it works on. Commit 90564f7 lets it sweep to convergence, as the ECO already does; no run has used it
-yet. The ECO reads its libraries without the flow's dont-use list, so its repair placed 10,654 `HB4xp67` delay cells
+by the endpoints it works on. It now sweeps to convergence, as the ECO does, and `flow/branch_move.tcl` moves the
+core_clk tree buffers that stand far from their loads. Run to global route on release_2's placement, the two took
+hold at the tree step from -131.1 to +6.5 ps and the core_clk arrival spread from 182.7 to 144.5 ps, with setup
+at -104.1 ps at global route (run record release_2, section Tree step and global route with both fixes). No run
+has taken them through detailed routing and sign-off yet. The ECO reads its libraries without the flow's dont-use list, so its repair placed 10,654 `HB4xp67` delay cells
 that the earlier stages bar (they route and pass DRC). This is one flat level, so the sign-off run's timing is the flat timing. Release 1.0 has not been made: the
 release run and `signoff run --release` wait for SIGNOFF PASS.
 
