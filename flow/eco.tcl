@@ -5,6 +5,13 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_INPUT_DB)
 set block [ord::get_db_block]
 
+# The flow's cell list, as every other stage reads it, with one exception:
+# the hold repair may use the HB delay cells, which the platform's *xp* bars.
+# They give more delay for their area than a buffer, and release_2 routed
+# 10,654 of them without a rule violation.
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7*]
+
 # Constraints of both modes, as after the tree
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
@@ -50,11 +57,11 @@ foreach corner $::env(CORNERS) {
 }
 report_state reread
 
-# The full reroute below moves every wire again, which cost 21 ps of hold at
-# FF in release_1 after a 10 ps margin; the ECO repairs with 20 ps of setup
-# margin and 15 ps of hold margin.
+# Only the nets that the repair changes are routed again (below); their
+# routes replace placement estimates, so the ECO repairs with 20 ps of setup
+# margin and 10 ps of hold margin.
 set ::env(SETUP_SLACK_MARGIN) 20
-set ::env(HOLD_SLACK_MARGIN) 15
+set ::env(HOLD_SLACK_MARGIN) 10
 
 # What each net connects and where each cell stands, to find the nets to reroute
 proc net_signature {net} {
@@ -77,7 +84,16 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Repair
+# Repair, recorded for incremental global routing
+# The routed database keeps the global routes of the flow's routing stage,
+# and the detailed router follows them for every net that keeps its wires.
+if {![grt::have_routes]} {
+  error "eco: the routed database holds no global routes"
+}
+if {[info exists ::env(FASTROUTE_TCL)] && $::env(FASTROUTE_TCL) ne ""} {
+  source $::env(FASTROUTE_TCL)
+}
+global_route -start_incremental
 remove_fillers
 repair_design_helper
 repair_timing_helper -setup
@@ -108,8 +124,13 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Nets whose pins changed or moved, for the record
+# Nets whose pins changed or moved lose their wires and are routed again.
+# Every other net keeps its wires, clock nets included: in release_2 the ECO
+# routed the whole design again after its repair, which moved core_clk's
+# latest register from 471.5 to 560.5 ps at SS and lost the repaired slack
+# (setup +20.3 to -189.4 ps).
 set rerouted 0
+set rerouted_clock 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
@@ -117,26 +138,33 @@ foreach net [$block getNets] {
   set name [$net getName]
   if {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net]} {
     incr rerouted
+    if {[$net getSigType] eq "CLOCK"} {
+      incr rerouted_clock
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
 }
-utl::info FLW 81 "eco: $rerouted nets changed or moved"
-
-# Every signal wire comes off and the whole design is routed again. In
-# closure_1 an incremental global route of the 15,775 changed nets ran
-# single-threaded in maze routing for over 40 minutes, where a full global
-# route takes 10 minutes on the flow's threads.
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+utl::info FLW 81 "eco: $rerouted nets changed or moved ($rerouted_clock clock nets), routed again"
 write_db $::env(RESULTS_DIR)/5_eco_repaired.odb
-pin_access
-global_route -congestion_report_file $::env(REPORTS_DIR)/5_eco_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_eco_congestion.rpt
 
 # Routing
+# The detailed router keeps the wires of unchanged nets and routes the rest.
+# On a routed block it can stop with DRT-1231 (a pin without an access point)
+# on nets that were not touched; it then routes every signal net again along
+# the kept global routes, which keeps each net in its guides and layers.
 set route_arguments [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
-detailed_route {*}$route_arguments
+if {[catch {detailed_route {*}$route_arguments} message]} {
+  utl::warn FLW 83 "eco: incremental detailed routing stopped ($message); every signal net is routed again in its kept global route"
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route {*}$route_arguments
+}
 if {[check_antennas]} {
   repair_antennas
   detailed_route {*}$route_arguments
