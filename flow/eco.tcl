@@ -57,9 +57,9 @@ foreach corner $::env(CORNERS) {
 }
 report_state reread
 
-# Only the nets that the repair changes are routed again (below); their
-# routes replace placement estimates, so the ECO repairs with 20 ps of setup
-# margin and 10 ps of hold margin.
+# The changed nets are timed on placement estimates and every net is routed
+# again in detail (below), so the ECO repairs with 20 ps of setup margin and
+# 10 ps of hold margin.
 set ::env(SETUP_SLACK_MARGIN) 20
 set ::env(HOLD_SLACK_MARGIN) 10
 
@@ -85,8 +85,7 @@ foreach inst [$block getInsts] {
 }
 
 # Repair, recorded for incremental global routing
-# The routed database keeps the global routes of the flow's routing stage,
-# and the detailed router follows them for every net that keeps its wires.
+# The routed database keeps the global routes of the flow's routing stage.
 if {![grt::have_routes]} {
   error "eco: the routed database holds no global routes"
 }
@@ -124,11 +123,11 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Nets whose pins changed or moved lose their wires and are routed again.
-# Every other net keeps its wires, clock nets included: in release_2 the ECO
-# routed the whole design again after its repair, which moved core_clk's
-# latest register from 471.5 to 560.5 ps at SS and lost the repaired slack
-# (setup +20.3 to -189.4 ps).
+# Nets whose pins changed or moved get new global routes; every other net,
+# clock nets included, keeps the global route of the flow's routing stage.
+# In release_2 the ECO routed the whole design again from a new global route
+# after its repair, which moved core_clk's latest register from 471.5 to
+# 560.5 ps at SS and lost the repaired slack (setup +20.3 to -189.4 ps).
 set rerouted 0
 set rerouted_clock 0
 foreach net [$block getNets] {
@@ -146,25 +145,24 @@ foreach net [$block getNets] {
     }
   }
 }
-utl::info FLW 81 "eco: $rerouted nets changed or moved ($rerouted_clock clock nets), routed again"
+utl::info FLW 81 "eco: $rerouted nets changed or moved ($rerouted_clock clock nets), given new global routes"
 write_db $::env(RESULTS_DIR)/5_eco_repaired.odb
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_eco_congestion.rpt
 
 # Routing
-# The detailed router keeps the wires of unchanged nets and routes the rest.
-# On a routed block it can stop with DRT-1231 (a pin without an access point)
-# on nets that were not touched; it then routes every signal net again along
-# the kept global routes, which keeps each net in its guides and layers.
-set route_arguments [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
-if {[catch {detailed_route {*}$route_arguments} message]} {
-  utl::warn FLW 83 "eco: incremental detailed routing stopped ($message); every signal net is routed again in its kept global route"
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
+# Every signal net is routed again in detail along the kept global routes:
+# the flow's for each unchanged net, the incremental global route's for each
+# changed one. Left on the routed database, the unchanged nets' wires did
+# not hold: in release_3's first ECO the detailed router routed every net
+# again on top of them (1,256,344 violations at 30% of its first pass) and
+# the session grew past the machine's 47 GB and was stopped.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
-  detailed_route {*}$route_arguments
 }
+set route_arguments [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
+detailed_route {*}$route_arguments
 if {[check_antennas]} {
   repair_antennas
   detailed_route {*}$route_arguments
