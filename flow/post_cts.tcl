@@ -163,9 +163,17 @@ foreach clock $clocks {
 # with about 10,800 hold endpoints it stopped after one sweep of one buffer an
 # endpoint (RSZ-0064 at -131 ps in release_2). Hold repair sweeps until it
 # converges, as in the ECO, where it took hold from -122 to -4 ps.
+# The hold repair may use the HB delay cells, which the platform's *xp* bars:
+# at FF an HB4xp67 gives 35 ps for 0.102 um2 and a BUFx2 14 ps for 0.073 um2
+# (the RVT Liberty's first table entries), so the same hold takes about 40%
+# less area. In release_3 the tree step's buffers alone took 11.56% of the
+# standard-cell area against the 10% budget; the same tree step with the HB
+# cells freed took 8.26% (a trial on release_3's placement).
 repair_design_helper
 repair_timing_helper -setup
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7*]
 repair_timing_helper -hold -max_passes 1000000
+set_dont_use [get_lib_cells */HB*xp67_ASAP7*]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
