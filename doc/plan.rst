@@ -1028,11 +1028,13 @@ loop, the aligner rotate and the port paths if they need it.
 
 Hold and setup are closed in two places. The repair after the tree works on
 placement estimates with both modes loaded (the flow's view adds shift_clk
-beside the functional clocks) and makes one sweep of hold buffers. The ECO
-stage then extracts the routed design, repairs setup, hold in both modes and
-slew at the slow and fast corners, and routes the whole design again. The
-hold margin is 10 ps in both. In run closure_1 the sweep after the tree took
-6,601 buffers and the ECO a further 2.7% of the design area.
+beside the functional clocks) and sweeps hold to convergence. The ECO stage
+then extracts the routed design, repairs setup, hold in both modes and slew
+at the slow and fast corners, gives new global routes to the nets it changed,
+keeps those of every other net, and routes all signal nets again in detail
+along them. The hold margin is 10 ps in both. In run release_3 the tree step
+left hold at +6.5 ps and the ECO's repair took it from -45.2 to +10.0 ps on
+extracted parasitics.
 
 IR drop
 -------

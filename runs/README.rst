@@ -160,3 +160,13 @@ stage did not produce that figure.
      - \-
      - \-
      - \-
+   * - `release_3 <release_3.rst>`_ (make signoff --record, fresh clone of 936616c; ECO of d84ecba)
+     - 145416c
+     - sign-off (SIGNOFF FAIL, 25 checks passed)
+     - -46.8 (sign-off)
+     - -3.9 (ECO, extracted)
+     - -2.1 (sign-off, shift at FF; func met)
+     - 0
+     - 0 (routing, drc and lvs pass)
+     - 84,962 (synthesis)
+     - 15,420 (sign-off)

@@ -9,49 +9,46 @@ is `tailwind_rve`, one flat hard block on ASAP7 with 22 SRAM macros, built with 
 
 ![Routed layout](doc/layout_routed.png)
 
-The picture is the routed design of run `release_2` (run record release_2, commit f0ceaec, RTL 145416c), drawn
-from its GDS with fill by `scripts/layout_picture.py` with the signal layers up to M4: the twelve FIFO register
+The picture is the routed design of run `release_3` (run record release_3, commit d84ecba for the ECO, RTL 145416c),
+drawn from its GDS with fill by `scripts/layout_picture.py` with the signal layers up to M4: the twelve FIFO register
 files in a row under the AXI pins, the TX and RX staging pairs, the message table and chunk-state macro at the west,
 and the keep-out in the north-east corner.
 
 ## Status
 
-The design is **not signed off**. The last whole sign-off run is run `release_2` (run record release_2):
-`make signoff SIGNOFF_FLAGS=--record` from a fresh clone into an empty build folder, synthesis to placement from commit
-685dac6, the tree step and routing from commit 7bfe353 and the ECO from commit f0ceaec. It gave **SIGNOFF FAIL**
-with 22 checks passed. The figures of `runs/signoff.csv` are that run's.
+The design is **not signed off**. The last whole sign-off run is run `release_3` (run record release_3):
+`make signoff SIGNOFF_FLAGS=--record` from a fresh clone of commit 936616c into an empty build folder, with the ECO
+run again in the same build from commit d84ecba after its first form (commit 064ecf7) ran out of memory in detailed
+routing. It gave **SIGNOFF FAIL** with 25 checks passed; slack and clocks fail and electrical is open. The figures of
+`runs/signoff.csv` are that run's.
 
-What it closed against the previous run, `release_1`:
+What it closed against the previous run, `release_2`:
 
-- Routing, DRC and LVS pass. `release_1` lost the router's patches because its ECO wrote the database after the
-  closing extraction. These three checks failed in `release_2` only because their pending rows had nothing left under
-  them, and the rows are removed.
-- Shift-mode hold between the three trees passes (-82.4 ps at FF in `release_1`). The functional zero min delays on
-  the synchronizer inputs had hidden those paths from repair in the flow's view of shift mode.
-- Output hold in shift mode passes, hold at SS passes in both modes, and host_clk's skew is within 80 ps at every
-  corner (74.5 ps at SS).
+- Functional hold passes at SS, TT and FF (-68.5 ps at FF in `release_2`), and clock-pin slew passes (116.0 ps in
+  `release_2`). Their pending rows are removed.
+- The ECO now keeps the global routes of every net it does not change, clock nets included, and repairs on them;
+  setup at SS went from -189.4 to -46.8 ps (225 endpoints), shift-mode hold from -68.5 ps at 421 endpoints to
+  -2.1 ps at one, and slew misses from 162 pins to 2 pins 1.2 ps over. The tree step's hold repair now sweeps to
+  convergence, and `flow/branch_move.tcl` moves core_clk tree buffers to their loads: core_clk port skew fell from
+  144.3 to 65.1 ps at SS (met at FF), and core_clk insertion from 560.5 to 473.0 ps at SS (met at FF, 341.1 ps).
 
 What is open, each row in `signoff/pending` with its figure, cause and attempts:
 
-- Setup at SS, -189.4 ps at 297 endpoints, and hold at TT and FF, -31.8 and -68.5 ps in both modes. The ECO repairs
-  setup to +20.3 ps and hold to -4.1 ps, then routes the whole design again, and the new routes differ from those it
-  repaired on. Its reroute also moved core_clk's insertion at SS from 471.5 to 560.5 ps and its skew from 175.7 to
-  261.2 ps. The next ECO must keep the routes of the nets it does not change.
-- Slew at 162 pins at SS (0.80 ns against 0.32) and one pin of capacitance, on nets that the reroute made long.
-- Hold buffers take 13.46% of the standard-cell area against 10%. 9.39% are needed by no corner's hold check on the
-  final database, because they were inserted for the clock arrivals before the reroute.
-- Clocks: core_clk port skew 144.3 ps against 53.3, clock-pin slew 116.0 ps against 60 at 11 pins, core_clk insertion
-  and skew against 350 and 80 ps at every corner. The register tree's last-level buffers stand on the die's centre line
-  and drive leaves up to 146 um away (run record release_2, section The core tree).
+- Setup at SS, -46.8 ps at 225 endpoints: the read-align slot decode fans one register out over buffered nets of 75
+  and 56 loads; the ECO repairs changed nets on placement estimates and then routes every net again in detail.
+- Shift-mode hold at FF, -2.1 ps at `net_tx_ready` into `u_put_builder.out_valid`, whose clock arrives 44 ps after the
+  register that the port budget refers to.
+- Slew at two register inputs, 0.3212 and 0.3207 ns against 0.32 at SS.
+- Clocks: core_clk port skew 65.1 / 56.8 ps at SS / TT against 53.3; core_clk skew 150.3 / 130.8 / 120.0 ps against
+  80 and insertion 473.0 / 389.0 ps at SS / TT against 350; host_clk skew 82.9 ps at SS against 80.
+- Hold buffers take 13.05% of the standard-cell area against 10% (26,573 buffers); 8.52% are needed by no corner's
+  hold check on the final database. The tree step's converged repair took 11.56% on its own in minimum-size buffers.
+  Freeing the HB delay cells for that repair took it to 8.26% in a trial on release_3's placement; the flow does so
+  since commit 0dd7151, which no whole run has built yet.
 
-The tree step's hold repair stopped after one sweep in every run so far, because `repair_timing` counts its passes
-by the endpoints it works on. It now sweeps to convergence, as the ECO does, and `flow/branch_move.tcl` moves the
-core_clk tree buffers that stand far from their loads. Run to global route on release_2's placement, the two took
-hold at the tree step from -131.1 to +6.5 ps and the core_clk arrival spread from 182.7 to 144.5 ps, with setup
-at -104.1 ps at global route (run record release_2, section Tree step and global route with both fixes). No run
-has taken them through detailed routing and sign-off yet. The ECO reads its libraries without the flow's dont-use list, so its repair placed 10,654 `HB4xp67` delay cells
-that the earlier stages bar (they route and pass DRC). This is one flat level, so the sign-off run's timing is the flat timing. Release 1.0 has not been made: the
-release run and `signoff run --release` wait for SIGNOFF PASS.
+The ECO's first form also kept the unchanged nets' wires; the detailed router then routed every net again on top of
+them and ran out of memory (run record release_3). This is one flat level, so the sign-off run's timing is the flat
+timing. Release 1.0 has not been made: the release run and `signoff run --release` wait for SIGNOFF PASS.
 
 ## RTL freeze
 
@@ -69,32 +66,32 @@ to build it (84,962 cells at synthesis), and the figures in the table below are 
 
 ## Targets and measured results
 
-Figures of the routed design are from run `release_2` (commit f0ceaec for the ECO, RTL 145416c) and its whole
-sign-off run, unless the row says otherwise.
+Figures of the routed design are from run `release_3` (commit 936616c to detailed routing, d84ecba for the ECO, RTL
+145416c) and its whole sign-off run, unless the row says otherwise.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| 64 KB message drain, first to last put beat | at most 2,048 core cycles | 2,048 (`bench_drain_cycles`); 52 cycles from first read data to first put beat | sign-off `bench`, `release_2` |
+| 64 KB message drain, first to last put beat | at most 2,048 core cycles | 2,048 (`bench_drain_cycles`); 52 cycles from first read data to first put beat | sign-off `bench`, `release_3` |
 | Line rate, 24 long messages, 490 ns host latency | 25 GB/s at the put port | 28.2 GB/s at WINDOW 8 (and at 16 and 24 in a local build) | bench `test=workload`, d2f6142 |
 | Doorbell to first read request | at most 8 core cycles | at the pins at most 9.28 ns, against 12.53 ns (8 core cycles plus 4 host cycles for the crossing and the AR port register) | bench, seven runs, d2f6142 |
-| Size | about 50,000 cells, WINDOW 8 to 24 | 84,940 at synthesis with WINDOW 8, the smallest accepted; the planned size is corrected, not met | sign-off `size`, `release_2` |
+| Size | about 50,000 cells, WINDOW 8 to 24 | 84,940 at synthesis with WINDOW 8, the smallest accepted; the planned size is corrected, not met | sign-off `size`, `release_3` |
 | Starting utilization | 52% | 51.3% at the floorplan (core less keep-out) | freeze, 10f342d |
-| Setup at SS, 0.63 V, 100 C, 5% OCV | WNS >= 0 | missed: -189.4 ps in func at SS, 297 endpoints (a completion-gate clone's enable) | sign-off `slack`, `release_2` |
-| Hold at SS, TT and FF | WNS >= 0 | met at SS in both modes; missed at TT and FF: -31.8 / -68.5 ps in func and in shift | sign-off `slack`, `release_2` |
-| Skew / insertion per domain, functional mode | 80 ps / 350 ps | missed by core_clk: 261.2 / 560.5 ps at SS, 240.6 / 479.7 at TT, 232.3 / 436.6 at FF; met by host_clk (74.5 / 331.1 ps at SS) and ring_clk (9.5 / 315.0 ps at SS) | `clock_tree_report`, `release_2` (sign-off parasitics) |
-| Global routing | no overflow, signals on M2 to M7 | 0 overflow; detailed routing and the ECO's routing ended with 0 violations | `release_2` |
-| Routing, DRC, LVS, antennas | clean | `routing`, `drc` and `lvs` pass; the kit has no antenna rules | sign-off, `release_2` |
-| Clock-domain crossings, structure, equivalence, RTL | every crossing listed and of its scheme | pass | sign-off, `release_2` |
-| Port skew, clock-pin slew | registers on port paths within 5% of the period of the mean; 60 ps | missed: core_clk 144.3 ps against 53.3 at 151 of 873 port registers; 116.0 ps at 11 clock pins at TT | sign-off `clocks`, `release_2` |
-| Slew, capacitance | Liberty's limits | missed: 162 pins at SS, worst 0.80 ns against 0.32; 23.17 fF against 23.04 at one pin | sign-off `electrical`, `release_2` |
-| Hold buffers | under 10% of standard-cell area | missed: 13.46% (24,357 buffers, 2,086 um2 of 15,498 um2); core 1,810, host 176, ring 13 um2; only 0.98 / 2.10 / 4.07% are needed by the hold checks at SS / TT / FF, and 9.39% by none | `hold_buffers`, `release_2` |
-| SLVT share | at most 32% of cells | 2.87% (3,191 of 111,124) | `vt_share`, `release_2` |
-| Static IR drop | within 2% per rail | 0.83% on VDD, 0.79% on VSS | sign-off `ir`, `release_2` |
-| Power, workload at TT | reported, no limit | 153.1 mW (106.2 mW internal) | sign-off `power`, `release_2` |
-| Gate-level simulation | every run from three random starts and all ones | 24 of 24 runs pass on the synthesized and final netlists | sign-off `gatesim`, `release_2` |
-| Scan shift through every chain | every chain | 16 chains of 1,164 to 1,165 (18,633 flops, 2 lockup latches), no failing chain | `scan_shift_sim`, `release_2` |
-| Mutants caught | 85% over all modules, 70% in control logic | 27 of 30 (90%); control logic 19 of 20 (95%); the survivors and their reasons are in `tb/mutant_survivors` | sign-off `mutants`, `release_2` |
-| Coverage | 90% of lines and branches | 99.1% lines, 97.5% branches | sign-off `coverage`, `release_2` |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | WNS >= 0 | missed: -46.8 ps in func at SS, 225 endpoints (the read-align slot decode) | sign-off `slack`, `release_3` |
+| Hold at SS, TT and FF | WNS >= 0 | met in func at SS, TT and FF, and in shift at SS and TT; missed in shift at FF: -2.1 ps at one endpoint (`net_tx_ready`) | sign-off `slack`, `release_3` |
+| Skew / insertion per domain, functional mode | 80 ps / 350 ps | missed by core_clk: 150.3 / 473.0 ps at SS, 130.8 / 389.0 at TT, 120.0 / 341.1 at FF (insertion met at FF); host_clk skew missed at SS (82.9 / 348.4 ps), met at TT and FF (71.9, 67.2 ps); met by ring_clk (9.9 / 315.1 ps at SS) | `clock_tree_report`, `release_3` (sign-off parasitics) |
+| Global routing | no overflow, signals on M2 to M7 | 0 overflow (914,228 um); detailed routing and the ECO's routing ended with 0 violations | `release_3` |
+| Routing, DRC, LVS, antennas | clean | `routing`, `drc` and `lvs` pass; the kit has no antenna rules | sign-off, `release_3` |
+| Clock-domain crossings, structure, equivalence, RTL | every crossing listed and of its scheme | pass | sign-off, `release_3` |
+| Port skew, clock-pin slew | registers on port paths within 5% of the period of the mean; 60 ps | port skew missed by core_clk: 65.1 / 56.8 ps at SS / TT against 53.3 (150 / 56 of 873 port registers), met at FF; clock-pin slew met | sign-off `clocks`, `release_3` |
+| Slew, capacitance | Liberty's limits | slew missed at 2 pins at SS, 0.3212 and 0.3207 ns against 0.32; capacitance met | sign-off `electrical`, `release_3` |
+| Hold buffers | under 10% of standard-cell area | missed: 13.05% (26,573 buffers, 2,011.7 um2 of 15,420 um2); core 1,659.5, host 242.8, ring 9.4 um2; only 0.53 / 1.46 / 4.52% are needed by the hold checks at SS / TT / FF, 0.08% by shift mode alone, and 8.52% by none | `hold_buffers`, `release_3` |
+| SLVT share | at most 32% of cells | 2.72% (3,079 of 113,327) | `vt_share`, `release_3` |
+| Static IR drop | within 2% per rail | 0.83% on VDD, 0.79% on VSS | sign-off `ir`, `release_3` |
+| Power, workload at TT | reported, no limit | 153.1 mW (106.2 mW internal) | sign-off `power`, `release_3` |
+| Gate-level simulation | every run from three random starts and all ones | 24 of 24 runs pass on the synthesized and final netlists | sign-off `gatesim`, `release_3` |
+| Scan shift through every chain | every chain | 16 chains of 1,164 to 1,165 (18,633 flops, 2 lockup latches), no failing chain | `scan_shift_sim`, `release_3` |
+| Mutants caught | 85% over all modules, 70% in control logic | 27 of 30 (90%); control logic 19 of 20 (95%); the survivors and their reasons are in `tb/mutant_survivors` | sign-off `mutants`, `release_3` |
+| Coverage | 90% of lines and branches | 99.1% lines, 97.5% branches | sign-off `coverage`, `release_3` |
 
 ## Building and testing
 
