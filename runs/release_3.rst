@@ -164,9 +164,13 @@ routed it yet.
 What was not run
 ----------------
 
-``make views`` and ``make exception-counts`` were not run on release_3's
-database, so the hand-off views and the exception counts of the integration
-notes are still release_2's. The tree step with HB delay cells was run only
+``make views`` was started on release_3's database after this record and
+stopped unfinished for the end of the session, so the hand-off views of the
+integration notes are still release_2's. ``make exception-counts`` ran on
+release_3's database and passed (17 exceptions in functional mode, 3 in
+shift mode, 19 in the flow's constraints, where the case analysis on
+``scan_en`` is unused by design); the counts per row in the integration notes
+were not renewed from it. The tree step with HB delay cells was run only
 to the tree step, not routed or signed off. No second repair round was run
 on the ECO's own extraction.
 
