@@ -58,10 +58,23 @@ foreach corner $::env(CORNERS) {
 report_state reread
 
 # The changed nets are timed on placement estimates and every net is routed
-# again in detail (below), so the ECO repairs with 20 ps of setup margin and
-# 10 ps of hold margin.
-set ::env(SETUP_SLACK_MARGIN) 20
-set ::env(HOLD_SLACK_MARGIN) 10
+# again in detail (below), so the repair aims past zero. The margins come
+# from release_3, whose ECO repaired with 20 ps of setup margin and 10 ps of
+# hold margin, against 0.32 ns of slew without margin:
+# - setup: +20.25 ps on the ECO's estimate, -46.79 ps after its routing on
+#   extraction (67 ps lost, on nets of 56 and 75 loads that the repair had
+#   changed), so setup is repaired with 80 ps of margin;
+# - hold: +10.00 ps on the ECO's estimate, -1.40 ps after routing (every
+#   net, clock nets included, is routed again in detail), so 15 ps;
+# - slew: two register D pins 1.2 ps over the limit after routing, so the
+#   electrical repair keeps 5% below it.
+# The hold repair leaves setup 20 ps of margin, as in release_3: with the
+# setup call's 80 ps it would refuse hold buffers on every path whose setup
+# slack lies under 80 ps.
+set eco_setup_margin 80
+set eco_hold_setup_margin 20
+set ::env(HOLD_SLACK_MARGIN) 15
+set ::env(SLEW_MARGIN) 5
 
 # What each net connects and where each cell stands, to find the nets to reroute
 proc net_signature {net} {
@@ -95,7 +108,9 @@ if {[info exists ::env(FASTROUTE_TCL)] && $::env(FASTROUTE_TCL) ne ""} {
 global_route -start_incremental
 remove_fillers
 repair_design_helper
+set ::env(SETUP_SLACK_MARGIN) $eco_setup_margin
 repair_timing_helper -setup
+set ::env(SETUP_SLACK_MARGIN) $eco_hold_setup_margin
 # repair_timing counts its passes by the endpoints it works on, and stops
 # once the count passes -max_passes (10,000 by default) at the end of a
 # sweep. With about 10,800 hold endpoints after the tree, every repair so
