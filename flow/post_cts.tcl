@@ -155,6 +155,11 @@ foreach clock $clocks {
     $clock $arrival($clock) $target $added]
 }
 
+# Late core_clk port registers one level up, where PORT_RETAP_PS is set
+if {[info exists ::env(PORT_RETAP_PS)] && $::env(PORT_RETAP_PS) ne ""} {
+  source flow/port_retap.tcl
+}
+
 # Timing repair
 # Each gate clone adds a load to its enable net, and those nets reach the
 # clones at the leaves of the tree, so slew and fanout are repaired first.
