@@ -70,8 +70,8 @@ foreach cell $retap_registers {
   if {[llength $pin] != 1} {
     continue
   }
-  set arrival [get_property $pin arrival_max_rise]
-  if {$arrival eq "" || $arrival eq "INF" || $arrival - $retap_mean <= $retap_limit} {
+  set retap_arrival [get_property $pin arrival_max_rise]
+  if {$retap_arrival eq "" || $retap_arrival eq "INF" || $retap_arrival - $retap_mean <= $retap_limit} {
     continue
   }
   set iterm [sta::sta_to_db_pin $pin]
