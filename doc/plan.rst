@@ -1032,9 +1032,14 @@ beside the functional clocks) and sweeps hold to convergence. The ECO stage
 then extracts the routed design, repairs setup, hold in both modes and slew
 at the slow and fast corners, gives new global routes to the nets it changed,
 keeps those of every other net, and routes all signal nets again in detail
-along them. The hold margin is 10 ps in both. In run release_3 the tree step
-left hold at +6.5 ps and the ECO's repair took it from -45.2 to +10.0 ps on
-extracted parasitics.
+along them. The tree step repairs hold with 10 ps of margin and may use the
+HB delay cells for it. The ECO repairs setup with 80 ps of margin, hold with
+15 ps and slew with 5% below the limit, since in run release_3 its repair
+lost 67 ps of setup and 11 ps of hold between its own estimates and the
+extraction after its routing. In run release_4 the tree step left hold at
++4.0 ps, the ECO's repair took hold from -15.0 to +15.0 ps and setup from
+-104.5 to +11.6 ps on its estimates, and the extraction after its routing read
+-19.4 ps of setup and +11.2 ps of hold.
 
 IR drop
 -------

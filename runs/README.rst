@@ -170,3 +170,13 @@ stage did not produce that figure.
      - 0 (routing, drc and lvs pass)
      - 84,962 (synthesis)
      - 15,420 (sign-off)
+   * - `release_4 <release_4.rst>`_ (make signoff --record, fresh clone; all stages from the files of 81e84e7)
+     - 145416c
+     - sign-off (SIGNOFF FAIL, 25 checks passed)
+     - -19.4 (sign-off)
+     - -0.07 (sign-off)
+     - +4.5 (sign-off, both modes)
+     - 0
+     - 0 (routing, drc and lvs pass)
+     - 84,962 (synthesis)
+     - 15,124 (sign-off)
