@@ -178,8 +178,18 @@ tree-step database above (after its repair, as a test of the script), a
 75.0 to 45.7 ps after the mean (which rose from 356.7 to 362.7 ps). A whole tree step with the move, from
 release_4's placement on 3 threads beside the sign-off run, was started after
 the ECO; its first attempt stopped on a name clash with the tree step's own
-variables (fixed in the next commit), and the second had not finished when
-this record first landed.
+variables (fixed in the next commit), and the second ran to the end
+(``runs/release_4/port_retap_trial.txt``). It moved the same 51 clock pins
+before the repair. Setup repair then met setup at +0.07 ps on 1,995
+endpoints with 634 cells resized (424 in release_4), and the hold repair
+swept 11,255 endpoints (10,582 in release_4) to convergence and stopped at
+-32.2 ps (RSZ-0064), worst at ``u_chunk_state.last_word_q[4]`` SI, with the
+area grown 4.4% over the step (4.3% in release_4). The step ended at setup
+-5.16 ps and hold -32.30 ps, against -5.71 and +3.97 ps without the move.
+The move gives port registers an earlier clock and with it the scan paths
+that start at them, which the hold repair could not make up everywhere. It
+stays off; the hold repair's stop at that SI pin was not looked into, and no
+clock or hold-buffer report was run on the trial's database.
 
 Clock-pin slew
 --------------
@@ -233,6 +243,6 @@ What was not run
 ``make views-selftest`` and ``make checks-selftest`` were not run on this
 run's database. No second repair round was run on the ECO's own extraction.
 The port register move was run only to the tree step, not routed or signed
-off. CI was not run locally for these commits; they change the tree step and
+off, and no clock or hold-buffer report was run on its database. CI was not run locally for these commits; they change the tree step and
 the ECO, which CI does not run, and documents.
 
