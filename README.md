@@ -47,8 +47,8 @@ What is open, each row in `signoff/pending` with its figure, cause and attempts:
   keep.
 
 Commit bce31f6 adds an optional tree-step move of late core_clk port registers one tree level up
-(`flow/port_retap.tcl`, off unless `PORT_RETAP_PS` is set); its tree-step trial is in run record release_4, and no
-whole run has built it. This is one flat level, so the sign-off run's timing is the flat timing. Release 1.0 has not
+(`flow/port_retap.tcl`, off unless `PORT_RETAP_PS` is set). In its tree-step trial (run record release_4) the hold
+repair stopped at -32.3 ps, so it stays off; no whole run has built it. This is one flat level, so the sign-off run's timing is the flat timing. Release 1.0 has not
 been made: the release run and `signoff run --release` wait for SIGNOFF PASS.
 
 ## RTL freeze
