@@ -107,6 +107,26 @@ if {[info exists ::env(FASTROUTE_TCL)] && $::env(FASTROUTE_TCL) ne ""} {
 }
 global_route -start_incremental
 remove_fillers
+
+# Clock fixes on the extracted tree (flow/clock_eco.tcl): a leaf buffer
+# whose loads lie in two groups more than 40 um apart is cloned, one buffer
+# at each group's centre; a core_clk port register whose clock arrives more
+# than 45 ps before the mean, against sign-off's 53.3 ps, gets a BUFx2 of
+# its own in front of its clock pin (about 20 ps at the slow corner).
+set ::env(LEAF_SPLIT_GAP_UM) 40
+set ::env(PORT_EARLY_PS) 45
+set ::env(PORT_DELAY_CELL) BUFx2_ASAP7_75t_L
+source flow/clock_eco.tcl
+report_state clock_eco
+
+# Hold buffers of the tree step (flow/hold_trim.tcl): each one that no hold
+# check needs is removed, and each remaining one is given the smallest delay
+# cell, where the hold slack through it stays at the ECO's hold margin at
+# every corner, so that the hold repair below does not buffer them again.
+set ::env(HOLD_TRIM_MARGIN_PS) $::env(HOLD_SLACK_MARGIN)
+source flow/hold_trim.tcl
+report_state hold_trim
+
 repair_design_helper
 set ::env(SETUP_SLACK_MARGIN) $eco_setup_margin
 repair_timing_helper -setup
@@ -121,11 +141,11 @@ repair_timing_helper -hold -max_passes 1000000
 report_state repaired
 report_parasitic_annotation
 
-# Legalize only the new and resized cells
+# Legalize only the new, resized and moved cells
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
@@ -193,8 +213,10 @@ check_placement
 global_connect
 
 # Extraction drops the router's patches, which then fail the minimum-area
-# and spacing rules, so the database is written first.
-write_db $::env(RESULTS_DIR)/5_route.odb
+# and spacing rules, so the database is written first. The threshold-voltage
+# step (flow/eco_vt.tcl) reads it with this extraction and writes the ECO's
+# result.
+write_db $::env(RESULTS_DIR)/5_eco_routed.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
 
 extract_and_read $::env(RESULTS_DIR)/5_eco_after.spef

@@ -1,0 +1,227 @@
+# Threshold-voltage swaps on the ECO's routed database, with its routes kept
+#
+# After the ECO's detailed routing a few setup and slew misses are left
+# (release_4: setup -19.36 ps at 11 endpoints, one enable pin 0.04 ps over
+# the slew limit), because the ECO repaired the nets that it changed on
+# placement estimates. A cell of the platform's R, L and SL flavours has one
+# footprint: the three LEF macros differ only in the threshold-voltage implant
+# shapes, so a swap of flavour moves no pin and needs no new route. This step
+# swaps cells on the failing paths to a lower threshold, one flavour at a time,
+# on the ECO's own extraction, keeps a swap only where it leaves every hold
+# check through the cell at or above its floor, and writes the database with
+# the same routes.
+#
+# Not swapped: registers, clock-gate cells and every cell on a clock net (the
+# tree's arrival figures stay as routed), and the hold buffers.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_eco_routed.odb
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+source $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_after.spef
+}
+
+proc report_state {label} {
+  puts "eco_vt $label"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+report_state before
+
+# Setup target on the ECO's extraction, and the hold floor that no swap may
+# cross: in release_4 the ECO's extraction and sign-off's agreed on setup to
+# 0.04 ps (-19.36 and -19.4 ps), and sign-off's hold at FF was 6.7 ps below
+# the ECO's (+4.5 and +11.2 ps). On release_4's ECO database this step
+# brought setup from -19.36 to +10.12 ps with 42 swaps, hold unchanged.
+set setup_target 10
+set hold_floor 10
+# The slew limit is the platform's Liberty max_transition (320 ps), held 5%
+# below it, as the ECO's electrical repair holds it.
+set slew_limit_ps 320
+set slew_share 0.95
+
+# The next lower threshold of a cell, or "" where there is none or the flow
+# does not use it
+proc faster_flavour {master} {
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem flavour]} {
+    return ""
+  }
+  set next [dict get {R L L SL SL {}} $flavour]
+  if {$next eq ""} {
+    return ""
+  }
+  set twin $stem$next
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $twin]} {
+      return ""
+    }
+  }
+  if {![llength [get_lib_cells -quiet */$twin]]} {
+    return ""
+  }
+  return $twin
+}
+
+proc swappable {inst_name} {
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if {$inst eq "NULL" || [regexp {^hold[0-9]+$} $inst_name]} {
+    return 0
+  }
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} $master]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 0
+    }
+  }
+  return [expr {[faster_flavour $master] ne ""}]
+}
+
+# The worst hold slack through the cell's outputs, at any corner and mode
+proc output_hold_slack {inst_name} {
+  set worst 1e9
+  foreach pin [get_pins -quiet -of_objects [get_cells $inst_name] -filter "direction == output"] {
+    set value [get_property $pin slack_min]
+    if {[string is double -strict $value] && $value < $worst} {
+      set worst $value
+    }
+  }
+  return $worst
+}
+
+# One swap, kept only if hold through the cell stays at or above the floor,
+# or does not fall where it already stood below it
+proc try_swap {inst_name} {
+  global hold_floor
+  set cell [get_cells $inst_name]
+  set master [get_property $cell ref_name]
+  set twin [faster_flavour $master]
+  set before [output_hold_slack $inst_name]
+  replace_cell $cell [lindex [get_lib_cells */$twin] 0]
+  set after [output_hold_slack $inst_name]
+  if {$after < $hold_floor && $after < $before} {
+    replace_cell $cell [lindex [get_lib_cells */$master] 0]
+    return 0
+  }
+  return 1
+}
+
+# Setup: on each path under the target, the slowest swappable cells first,
+# until a quarter of their delays covers the shortfall
+set swapped 0
+set refused 0
+for {set round 1} {$round <= 20} {incr round} {
+  set paths [find_timing_paths -path_delay max -slack_max $setup_target \
+    -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack]
+  if {![llength $paths]} {
+    break
+  }
+  set worst [get_property [lindex $paths 0] slack]
+  set chosen [dict create]
+  foreach path $paths {
+    set shortfall [expr {$setup_target - [get_property $path slack]}]
+    set stages {}
+    set previous ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      set cells [get_cells -quiet -of_objects $pin]
+      if {$previous ne "" && [llength $cells] == 1 && [get_property $pin direction] eq "output"} {
+        set inst_name [get_full_name $cells]
+        if {[swappable $inst_name]} {
+          lappend stages [list $inst_name [expr {$arrival - $previous}]]
+        }
+      }
+      set previous $arrival
+    }
+    set covered 0.0
+    foreach stage [lsort -real -decreasing -index 1 $stages] {
+      if {$covered >= $shortfall} {
+        break
+      }
+      lassign $stage inst_name delay
+      dict set chosen $inst_name 1
+      set covered [expr {$covered + 0.25 * $delay}]
+    }
+  }
+  set path_count [llength $paths]
+  unset paths
+  set done 0
+  foreach inst_name [dict keys $chosen] {
+    if {[swappable $inst_name] && [try_swap $inst_name]} {
+      incr done
+    } else {
+      incr refused
+    }
+  }
+  incr swapped $done
+  utl::info FLW 93 [format "eco_vt: round %d, %d paths under %+.1f ps, worst %+.2f ps, %d cells swapped" \
+    $round $path_count $setup_target $worst $done]
+  if {$done == 0} {
+    break
+  }
+}
+
+# Slew: the driver of every pin over the share of its limit, where it can be
+# swapped. The share is applied as a design-wide transition limit for this
+# session only (this step writes no constraints).
+proc slew_violators {} {
+  sta::redirect_string_begin
+  set failed [catch {report_check_types -max_slew -violators} message]
+  set text [sta::redirect_string_end]
+  if {$failed} {
+    error "eco_vt: report_check_types: $message"
+  }
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+      set pin [get_pins -quiet $name]
+      if {[llength $pin] == 1} {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+set_max_transition [expr {$slew_share * $slew_limit_ps}] [current_design]
+set slew_swapped 0
+set slew_left 0
+for {set round 1} {$round <= 3} {incr round} {
+  set drivers [dict create]
+  foreach pin [slew_violators] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] != 1} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  set done 0
+  foreach inst_name [dict keys $drivers] {
+    if {[swappable $inst_name] && [try_swap $inst_name]} {
+      incr done
+    }
+  }
+  incr slew_swapped $done
+  set slew_left [llength [slew_violators]]
+  utl::info FLW 94 [format "eco_vt: slew round %d, %d drivers of pins over %.0f%% of the limit, %d swapped, %d pins left over it" \
+    $round [dict size $drivers] [expr {100 * $slew_share}] $done $slew_left]
+  if {$done == 0} {
+    break
+  }
+}
+utl::info FLW 95 "eco_vt: $swapped cells swapped for setup ($refused refused or not swappable), $slew_swapped for slew"
+
+report_state after
+write_db $::env(RESULTS_DIR)/5_route.odb
