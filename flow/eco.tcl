@@ -44,19 +44,6 @@ proc report_state {label} {
 extract_and_read $::env(RESULTS_DIR)/5_eco_before.spef
 report_state before
 
-# A net that the repair changes loses its extracted parasitics, and on a
-# routed design the repair's own estimate gives it none (OpenROAD report 6064,
-# "RSZ: extract parasitics for repair timing and repair design inside rsz
-# code"), so new and changed nets were timed without wire. In release_1 the
-# repair reached +0.07 ps of setup slack and the rerouted design -106.6 ps.
-# The placement estimate is made the source for changed nets, and the
-# extracted parasitics are read again over it for every net that stays.
-estimate_parasitics -placement
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_before.spef
-}
-report_state reread
-
 # The changed nets are timed on placement estimates and every net is routed
 # again in detail (below), so the repair aims past zero. The margins come
 # from release_3, whose ECO repaired with 20 ps of setup margin and 10 ps of
@@ -108,6 +95,12 @@ if {[info exists ::env(FASTROUTE_TCL)] && $::env(FASTROUTE_TCL) ne ""} {
 global_route -start_incremental
 remove_fillers
 
+# The clock fixes and the sizing of hold buffers below are judged on the
+# extraction alone, before any net is changed. OpenROAD's parasitics
+# estimator marks every net that they change, and a repair that starts with
+# marked nets stops (EST-0104, "inconsistent parasitics state"), so the
+# placement estimate and the extraction are read again only after them.
+
 # Clock fixes on the extracted tree (flow/clock_eco.tcl): a leaf buffer
 # whose loads lie in two groups more than 40 um apart is cloned, one buffer
 # at each group's centre; a core_clk port register whose clock arrives more
@@ -119,13 +112,26 @@ set ::env(PORT_DELAY_CELL) BUFx2_ASAP7_75t_L
 source flow/clock_eco.tcl
 report_state clock_eco
 
-# Hold buffers of the tree step (flow/hold_trim.tcl): each one that no hold
-# check needs is removed, and each remaining one is given the smallest delay
-# cell, where the hold slack through it stays at the ECO's hold margin at
-# every corner, so that the hold repair below does not buffer them again.
+# Hold buffers of the tree step (flow/hold_trim.tcl): each one is given the
+# smallest delay cell that keeps the hold slack through it at the ECO's hold
+# margin at every corner, so that the hold repair below does not buffer its
+# paths again.
 set ::env(HOLD_TRIM_MARGIN_PS) $::env(HOLD_SLACK_MARGIN)
 source flow/hold_trim.tcl
 report_state hold_trim
+
+# A net that the repair changes loses its extracted parasitics, and on a
+# routed design the repair's own estimate gives it none (OpenROAD report 6064,
+# "RSZ: extract parasitics for repair timing and repair design inside rsz
+# code"), so new and changed nets were timed without wire. In release_1 the
+# repair reached +0.07 ps of setup slack and the rerouted design -106.6 ps.
+# The placement estimate is made the source for changed nets, and the
+# extracted parasitics are read again over it for every net that stays.
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_before.spef
+}
+report_state reread
 
 repair_design_helper
 set ::env(SETUP_SLACK_MARGIN) $eco_setup_margin
