@@ -85,13 +85,19 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb
 # which the final report, the GDS and sign-off take the design.
 
 $(FLOW_STAMPS)/eco.sha1: FORCE
-	@$(call flow_stamp,flow/eco.tcl flow/clock_eco.tcl flow/hold_trim.tcl flow/eco_vt.tcl constraints/func.sdc constraints/flow.sdc)
+	@$(call flow_stamp,flow/eco.tcl flow/clock_eco.tcl flow/hold_trim.tcl constraints/func.sdc constraints/flow.sdc)
 
-# The ECO writes its routed database to 5_eco_routed.odb; the
-# threshold-voltage step, which moves no pin, writes 5_route.odb from it.
-$(ECO_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/eco.sha1
+$(FLOW_STAMPS)/eco_vt.sha1: FORCE
+	@$(call flow_stamp,flow/eco_vt.tcl)
+
+$(ECO_RESULTS)/5_eco_routed.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/eco.sha1
 	$(ORFS) run FLOW_VARIANT=eco RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 		ECO_INPUT_DB=$(abspath $(FLOW_RESULTS)/5_route.odb) NUM_CORES=$(ROUTE_CORES)
+
+# The threshold-voltage step moves no pin and reads the ECO's extraction
+# (5_eco_after.spef), so it is a stage of its own, which can run again
+# without the ECO's routing.
+$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_eco_routed.odb $(FLOW_STAMPS)/eco_vt.sha1
 	$(ORFS) run FLOW_VARIANT=eco RUN_SCRIPT=flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_5_eco_vt \
 		NUM_CORES=$(NUM_CORES)
 
