@@ -16,6 +16,8 @@ keep-out in the north-east corner.
 
 ## Status
 
+Latest run, `eco_trial_2` (run record eco_trial_2; ECO onward from release_4's routed database at commits fc6f64f and 0deb33e, not a release run): SIGNOFF FAIL, 25 passed. Setup now passes (+10.07 ps), clock-pin slew passes and hold buffers pass (9.81%), but hold fails in func at FF (-7.2 ps, 131 AXI read-data input paths) and TT (-2.1 ps), core_clk port skew is 54.2 ps (two late registers), slew is over at 19 pins (0.3252 ns) and core_clk skew / SS insertion still miss (121.2 ps, 400.7 ps). The layout picture is now from eco_trial_2's GDS. The figures below are release_4's unless named; `signoff/pending` and `runs/signoff.csv` are eco_trial_2's.
+
 The design is **not signed off**. The last whole sign-off run is run `release_4` (run record release_4):
 `make signoff SIGNOFF_FLAGS=--record` in a fresh clone into an empty build folder, every stage from the files of
 commit 81e84e7 (RTL 145416c). It gave **SIGNOFF FAIL** with 25 checks passed; slack and clocks fail and electrical is
