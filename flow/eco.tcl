@@ -12,12 +12,6 @@ set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7*]
 
-# Constraints of both modes, as after the tree
-set ::clock_tree_built 1
-source $::env(FLOW_SDC_FILE)
-set_propagated_clock [all_clocks]
-source $::env(LAYER_PARASITICS_FILE)
-
 # Extraction
 # The cut resistances are the platform's, in ohms, since the technology
 # file has none and the extractor would count every via as a short.
@@ -33,6 +27,13 @@ proc extract_and_read {spef} {
   }
 }
 
+# The registers whose clock pins the port budgets count from, as chosen
+proc report_port_references {} {
+  foreach key [lsort [array names ::clock_arrival::chosen]] {
+    utl::info FLW 97 "eco: port budgets of [lindex [split $key ,] 0] count from [lindex [split $key ,] 1]"
+  }
+}
+
 proc report_state {label} {
   puts "eco $label"
   report_worst_slack -max
@@ -42,6 +43,46 @@ proc report_state {label} {
 }
 
 extract_and_read $::env(RESULTS_DIR)/5_eco_before.spef
+
+# Threshold-voltage balancing of the core_clk tree (flow/clock_vt.tcl):
+# every tree cell to SL, then cells whose registers all lie early slowed one
+# flavour at a time, to 66 ps below the latest register, against the
+# clock-tree report's 80 ps, with room for the routing that follows. On
+# eco_trial_2's routed database it took the registers' arrivals at the slow
+# corner from 279.6 to 400.7 ps to 283.7 to 360.8 ps (121.2 to 77.1 ps of
+# skew; the earliest registers' branches stood at R), setup from +10.07 to
+# +8.13 ps, hold unchanged. A swap of flavour moves no pin, so it is made
+# before incremental global routing starts, which would route the swapped
+# cells' nets again and take the tree off the global routes that it was
+# timed on. The balancing needs only the clocks: the constraints are read
+# here as before the tree, with the port budgets on the clocks alone, and
+# read again after it.
+source $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_before.spef
+}
+source flow/clock_vt.tcl
+clock_vt_balance core_clk 66 1
+
+# Constraints of both modes, as after the tree, read with the extracted
+# parasitics loaded and the tree balanced. The port budgets count from a
+# register whose clock arrives nearest the mean (at_mean_arrival), chosen
+# when the constraints are read: read before the extraction, as up to
+# eco_trial_2, the choice was made without wire delay and fell on a register
+# 16 ps later at the fast corner than the one that sign-off chooses on its
+# extraction, so the ECO read +8.5 ps of hold on the AXI read-data inputs
+# where sign-off read -7.2 ps. The parasitics are read again after the
+# constraints, since loads set after a read are not timed until it is
+# repeated.
+set ::clock_tree_built 1
+source $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
+source $::env(LAYER_PARASITICS_FILE)
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_before.spef
+}
+report_port_references
 report_state before
 
 # The changed nets are timed on placement estimates and every net is routed
@@ -53,22 +94,29 @@ report_state before
 #   changed), so setup is repaired with 80 ps of margin;
 # - hold: +10.00 ps on the ECO's estimate, -1.40 ps after routing (every
 #   net, clock nets included, is routed again in detail), so 15 ps;
-# - slew: two register D pins 1.2 ps over the limit after routing, so the
-#   electrical repair keeps 5% below it.
+# - slew: two register D pins 1.2 ps over the limit after routing in
+#   release_3, and 19 pins up to 5.2 ps over (1.6%) with a 5% margin in
+#   eco_trial_2, so the electrical repair keeps 10% below it.
 # The hold repair leaves setup 20 ps of margin, as in release_3: with the
 # setup call's 80 ps it would refuse hold buffers on every path whose setup
 # slack lies under 80 ps.
 set eco_setup_margin 80
 set eco_hold_setup_margin 20
 set ::env(HOLD_SLACK_MARGIN) 15
-set ::env(SLEW_MARGIN) 5
+set ::env(SLEW_MARGIN) 10
 
-# What each net connects and where each cell stands, to find the nets to reroute
+# What each net connects and where each cell stands, to find the nets to reroute.
+# A cell's threshold-voltage flavour is left out of its name here: the R, L
+# and SL masters of a cell have the same footprint and pins, so a swap
+# between them moves no pin. (In release_4, 1,024 such swaps gave their nets
+# new global routes; the core_clk tree's balancing swaps nearly every tree
+# cell, whose nets keep their global routes so that the tree stays as timed.)
 proc net_signature {net} {
   set pins {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]:[[$inst getMaster] getName]"
+    regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {_ASAP7_75t} footprint
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]:$footprint"
   }
   return [lsort $pins]
 }
@@ -81,7 +129,8 @@ foreach net [$block getNets] {
 }
 set cells_before [dict create]
 foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {_ASAP7_75t} footprint
+  dict set cells_before [$inst getName] [list $footprint [$inst getLocation]]
 }
 
 # Repair, recorded for incremental global routing
@@ -117,6 +166,7 @@ report_state clock_eco
 # margin at every corner, so that the hold repair below does not buffer its
 # paths again.
 set ::env(HOLD_TRIM_MARGIN_PS) $::env(HOLD_SLACK_MARGIN)
+set ::env(HOLD_TRIM_SLEW_PS) [expr {320 * (100 - $::env(SLEW_MARGIN)) / 100.0}]
 source flow/hold_trim.tcl
 report_state hold_trim
 
@@ -147,11 +197,13 @@ repair_timing_helper -hold -max_passes 1000000
 report_state repaired
 report_parasitic_annotation
 
-# Legalize only the new, resized and moved cells
+# Legalize only the new, resized and moved cells (a cell given another
+# threshold-voltage flavour of the same footprint stays locked)
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+  regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {_ASAP7_75t} footprint
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [list $footprint [$inst getLocation]]} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst

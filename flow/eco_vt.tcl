@@ -11,20 +11,47 @@
 # check through the cell at or above its floor, and writes the database with
 # the same routes.
 #
-# Not swapped: registers, clock-gate cells and every cell on a clock net (the
-# tree's arrival figures stay as routed), and the hold buffers.
+# Not swapped by the setup, hold and slew passes: registers, clock-gate cells
+# and every cell on a clock net (the tree's cells are set first, by the
+# balancing below), and the hold buffers, except for
+# slew: a hold buffer whose net is over the slew share takes a faster flavour
+# of its HB cell where hold through it stays at the floor (in eco_trial_2
+# hold buffers sized down for hold alone drove 19 pins over the limit).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/5_eco_routed.odb
 set block [ord::get_db_block]
 
+proc read_extraction {} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_after.spef
+  }
+}
+
+# The core_clk tree's threshold voltages again, on the routed extraction:
+# the ECO balanced them on the extraction before its routing, and every net
+# is routed again after it (in eco_trial_2 the mean arrival at the slow
+# corner moved from 322.8 to 310.3 ps in that routing). Cells whose
+# registers all lie more than 66 ps before the latest are slowed; no cell is
+# made faster here. As in the ECO, the constraints are read first as before
+# the tree (the balancing needs only the clocks) and again after it.
+read_extraction
+source $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
+read_extraction
+source flow/clock_vt.tcl
+clock_vt_balance core_clk 66 0
+
+# The constraints as after the tree, read with the extraction loaded, so
+# that the port budgets count from the register that sign-off chooses on its
+# own extraction (the register nearest the mean clock arrival, see
+# flow/eco.tcl); the extraction is read again after them, since loads set
+# after a read are not timed until it is repeated.
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_after.spef
-}
+read_extraction
 
 proc report_state {label} {
   puts "eco_vt $label"
@@ -58,6 +85,10 @@ proc faster_flavour {master} {
     return ""
   }
   set twin $stem$next
+  # the HB delay cells, which the ECO's hold repair may use (flow/eco.tcl)
+  if {[regexp {^HB[0-9]xp67_} $twin] && [llength [get_lib_cells -quiet */$twin]]} {
+    return $twin
+  }
   foreach pattern $::env(DONT_USE_CELLS) {
     if {[string match $pattern $twin]} {
       return ""
@@ -69,16 +100,16 @@ proc faster_flavour {master} {
   return $twin
 }
 
-proc swappable {inst_name} {
-  if {![swappable_cell $inst_name]} {
+proc swappable {inst_name {hold_buffers 0}} {
+  if {![swappable_cell $inst_name $hold_buffers]} {
     return 0
   }
   set inst [[ord::get_db_block] findInst $inst_name]
   return [expr {[faster_flavour [[$inst getMaster] getName]] ne ""}]
 }
-proc swappable_cell {inst_name} {
+proc swappable_cell {inst_name {hold_buffers 0}} {
   set inst [[ord::get_db_block] findInst $inst_name]
-  if {$inst eq "NULL" || [regexp {^hold[0-9]+$} $inst_name]} {
+  if {$inst eq "NULL" || (!$hold_buffers && [regexp {^hold[0-9]+$} $inst_name])} {
     return 0
   }
   set master [[$inst getMaster] getName]
@@ -372,7 +403,7 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   set done 0
   foreach inst_name [dict keys $drivers] {
-    if {[swappable $inst_name] && [try_swap $inst_name]} {
+    if {[swappable $inst_name 1] && [try_swap $inst_name]} {
       incr done
     }
   }

@@ -85,10 +85,10 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb
 # which the final report, the GDS and sign-off take the design.
 
 $(FLOW_STAMPS)/eco.sha1: FORCE
-	@$(call flow_stamp,flow/eco.tcl flow/clock_eco.tcl flow/hold_trim.tcl constraints/func.sdc constraints/flow.sdc)
+	@$(call flow_stamp,flow/eco.tcl flow/clock_eco.tcl flow/clock_vt.tcl flow/hold_trim.tcl constraints/func.sdc constraints/flow.sdc)
 
 $(FLOW_STAMPS)/eco_vt.sha1: FORCE
-	@$(call flow_stamp,flow/eco_vt.tcl)
+	@$(call flow_stamp,flow/eco_vt.tcl flow/clock_vt.tcl)
 
 $(ECO_RESULTS)/5_eco_routed.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/eco.sha1
 	$(ORFS) run FLOW_VARIANT=eco RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \

@@ -12,7 +12,10 @@
 #
 # Each hold buffer that meets HOLD_TRIM_MARGIN_PS at every corner is given
 # the smallest of the platform's HB1 to HB4 delay cells (0.058 to 0.102 um2,
-# the slowest flavour) that keeps the hold slack through it at that margin.
+# the slowest flavour) that keeps the hold slack through it at that margin
+# and the slew at its output and at every pin that it drives under
+# HOLD_TRIM_SLEW_PS. In eco_trial_2, sized for hold alone, weak HB1 and HB2
+# drivers left 19 pins up to 5.2 ps over the platform's 320 ps after routing.
 # Buffers are not removed: a removed buffer leaves no pin at which to check
 # the slack of the paths that it was on, and a trial on release_4's database
 # that removed 867 buffers, each with 15 ps to spare on its own, left a
@@ -20,6 +23,7 @@
 # lay on one path.
 
 set trim_margin $::env(HOLD_TRIM_MARGIN_PS)
+set trim_slew $::env(HOLD_TRIM_SLEW_PS)
 set trim_block [ord::get_db_block]
 
 # Per clock and edge, the first figure of a report (the earliest arrival, or
@@ -53,7 +57,7 @@ foreach inst [$trim_block getInsts] {
     dict set trim_buffers [$inst getName] $inst
   }
 }
-utl::info FLW 85 "hold_trim: [dict size $trim_buffers] hold buffers, of which those with at least $trim_margin ps of hold slack through them at every corner are sized"
+utl::info FLW 85 "hold_trim: [dict size $trim_buffers] hold buffers, of which those with at least $trim_margin ps of hold slack through them at every corner are sized, keeping slew under $trim_slew ps"
 
 # The worst hold slack through a buffer, at any corner and mode
 proc trim_worst_slack {name} {
@@ -64,6 +68,24 @@ proc trim_worst_slack {name} {
         set worst $slack
       }
     }
+  }
+  return $worst
+}
+# The worst slew, at any corner, at a buffer's output and the pins it drives
+proc trim_worst_slew {name} {
+  set worst 0.0
+  set out [get_pins $name/Y]
+  set net [get_nets -quiet -of_objects $out]
+  set pins [list $out]
+  if {[llength $net] == 1} {
+    lappend pins {*}[get_pins -quiet -of_objects $net -filter "direction == input"]
+  }
+  foreach pin $pins {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew]} {
+      error "hold_trim: no slew at [get_full_name $pin]"
+    }
+    set worst [expr {max($worst, $slew)}]
   }
   return $worst
 }
@@ -121,12 +143,12 @@ for {set pass 0} {[llength $trim_moving]} {incr pass} {
       continue
     }
     set slack [trim_worst_slack $name]
-    if {$slack eq "" || $slack < $trim_margin} {
+    if {$slack eq "" || $slack < $trim_margin || [trim_worst_slew $name] > $trim_slew} {
       dict incr trim_step $name
       lappend short $name
     }
   }
-  utl::info FLW 88 [format "hold_trim: size pass %d, %d buffers sized, %d under the margin" $pass [llength $trim_moving] [llength $short]]
+  utl::info FLW 88 [format "hold_trim: size pass %d, %d buffers sized, %d under the hold margin or over the slew" $pass [llength $trim_moving] [llength $short]]
   set trim_moving $short
 }
 set trim_area_after 0.0

@@ -180,3 +180,13 @@ stage did not produce that figure.
      - 0 (routing, drc and lvs pass)
      - 84,962 (synthesis)
      - 15,124 (sign-off)
+   * - `eco_trial_2 <eco_trial_2.rst>`_ (make signoff --record on release_4's stages up to routing; ECO from fc6f64f, threshold-voltage step and sign-off from 0deb33e)
+     - 145416c
+     - sign-off (SIGNOFF FAIL, 25 checks passed)
+     - +10.07 (sign-off)
+     - 0 (sign-off)
+     - -7.2 (sign-off, FF, functional mode)
+     - 0
+     - 0 (routing, drc and lvs pass)
+     - 84,940 (synthesis)
+     - 14,870 (sign-off)
