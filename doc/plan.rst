@@ -1026,20 +1026,40 @@ Hold-buffer area is reported by domain and corner.
 SLVT may take at most 32% of cells, about 16,000. It is kept for the chunk-state
 loop, the aligner rotate and the port paths if they need it.
 
-Hold and setup are closed in two places. The repair after the tree works on
+Hold and setup are closed in three places. The repair after the tree works on
 placement estimates with both modes loaded (the flow's view adds shift_clk
 beside the functional clocks) and sweeps hold to convergence. The ECO stage
-then extracts the routed design, repairs setup, hold in both modes and slew
-at the slow and fast corners, gives new global routes to the nets it changed,
-keeps those of every other net, and routes all signal nets again in detail
-along them. The tree step repairs hold with 10 ps of margin and may use the
-HB delay cells for it. The ECO repairs setup with 80 ps of margin, hold with
-15 ps and slew with 5% below the limit, since in run release_3 its repair
-lost 67 ps of setup and 11 ps of hold between its own estimates and the
-extraction after its routing. In run release_4 the tree step left hold at
-+4.0 ps, the ECO's repair took hold from -15.0 to +15.0 ps and setup from
--104.5 to +11.6 ps on its estimates, and the extraction after its routing read
--19.4 ps of setup and +11.2 ps of hold.
+then extracts the routed design and, in this order: balances the core_clk
+tree by threshold voltage (below), reads the constraints with the extraction
+loaded, so that the port budgets count from the register that sign-off
+chooses as nearest the mean clock arrival, splits clock leaves whose loads
+lie in two groups and delays an early core_clk port register, gives each
+hold buffer of the tree step the smallest HB delay cell that keeps 15 ps of
+hold and keeps its net's slew under 90% of the limit, and repairs slew, setup
+and hold in both modes at the slow and fast corners. It gives new global
+routes to the nets it changed, keeps those of every other net (a change of
+threshold-voltage flavour moves no pin and counts as no change), and routes
+all signal nets again in detail along them. Last, a threshold-voltage step
+on the routed extraction slows early core_clk branches once more and swaps
+cells on paths still short of 10 ps of setup, hold or slew, with no pin
+moved. The tree step repairs hold with 10 ps of margin and may use the HB
+delay cells for it. The ECO repairs setup with 80 ps of margin, hold with 15
+ps and slew with 10% below the limit, since in run release_3 its repair lost
+67 ps of setup and 11 ps of hold between its own estimates and the extraction
+after its routing, and in run eco_trial_2 a 5% slew margin left 19 pins up to
+1.6% over. In run eco_trial_2 the constraints were still read before the
+extraction: the ECO's extraction read +8.5 ps of hold on the AXI read-data
+inputs where sign-off read -7.2 ps.
+
+The core_clk tree's cells (buffers and gate clones, 1,970 in run
+eco_trial_2) take R, L or SL by arrival: every cell first takes SL, which
+lowers the latest arrival, and then each cell whose registers all arrive
+more than 66 ps before the latest takes the next slower flavour, as long as
+its own latest register stays below the latest of the clock. Cells above a
+staging memory's clock pin are not slowed. On run eco_trial_2's routed
+database this took the registers' arrivals at SS from 279.6 to 400.7 ps
+to 283.7 to 360.8 ps; the earliest registers' branches then stood at R,
+the slowest flavour, which bounds what the method reaches.
 
 IR drop
 -------
