@@ -190,3 +190,13 @@ stage did not produce that figure.
      - 0 (routing, drc and lvs pass)
      - 84,940 (synthesis)
      - 14,870 (sign-off)
+   * - `release_5 <release_5.rst>`_ (make route, then make signoff --record, fresh clone; all stages from the files of 3622ac1)
+     - 145416c
+     - sign-off (every sign-off limit met; see the record for the verdicts)
+     - +10.42 (sign-off)
+     - 0 (sign-off)
+     - +9.07 (sign-off, both modes)
+     - 0
+     - 0 (routing, drc and lvs pass)
+     - 84,940 (synthesis)
+     - 14,795 (sign-off)

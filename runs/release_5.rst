@@ -86,5 +86,101 @@ Stages
        threshold voltage, 37 buffers, 14 clones), hold +14.89 ps from 5,110
        endpoints with 1,529 hold buffers (RSZ-0064 at the 15 ps margin);
        legalization moved cells by 18.3 um at most; 30,435 nets changed (8
-       clock nets) given new global routes
-     - FILL
+       clock nets) given new global routes; every signal net routed in
+       detail in its global route: 0 violations, 680,676 um, 45.3 GB peak on
+       12 threads (43.5 GB in eco_trial_2); extracted again: setup -19.00
+       ps, hold +2.06 ps, no pin over the slew limit
+     - 80 min (46 in detailed routing)
+   * - threshold-voltage step
+     - constraints read again on the routed extraction: core_clk registers at
+       285.5 to 362.8 ps at SS, 3 tree cells slowed (77.3 ps of skew); setup
+       -28.45 ps, hold +4.38 ps (the port budgets now count from the register
+       that is nearest the mean after routing); 29 cells swapped for setup
+       (+9.58 ps on its own report), 50 slowed for hold (+7.09 ps), 3 drivers
+       swapped for slew, 2 pins left over 95% of the limit (0.42 ps at most)
+     - 8 min
+   * - finish and sign-off
+     - GDS; the finish report's setup +10.42 ps; ``signoff run --record`` on
+       12 threads, then ``make -k checks``
+     - 8 min finish and GDS, 41 min sign-off, 11 min own checks
+
+First sign-off
+--------------
+
+``signoff run signoff/tailwind_rve.toml --record -j 12`` gave **SIGNOFF
+FAIL**, 25 checks passed (``runs/release_5/signoff_summary_first.txt``).
+Every check met its limits; slack, clocks and electrical failed only because
+their pending rows had nothing under them, which the command counts as a
+failure ("remove the row"):
+
+- **slack**: setup +10.42 ps and hold +9.07 ps over both modes and every
+  corner (eco_trial_2: +10.07 and -7.2 ps at FF on the AXI read-data
+  inputs, release_4: -19.4 and +4.5 ps).
+- **clocks**: core_clk port skew within 53.3 ps at every corner (54.2 ps at
+  SS in eco_trial_2), and clock-pin slew met.
+- **electrical**: slew and capacitance met (19 pins up to 0.3252 ns in
+  eco_trial_2).
+- Passed as before: lock, size, placement, structure, grid, bench, design,
+  coverage, equiv, lvs, gatesim (24 of 24), macros, crossings, rtl,
+  parasitics, corners, drc, mutants, power (153.5 mW at TT in the
+  workload), ir, exceptions, constrained, sdc, routing, goals.
+
+The three rows (``tailwind_rve:slack:hold/func/*``,
+``tailwind_rve:electrical:*``, ``tailwind_rve:clocks:port_skew/*``) were
+removed at commit 81e3004, with the core_clk skew rows, which the clock-tree
+report no longer misses.
+
+Clock trees
+-----------
+
+``clock_tree_report`` on the final database with the sign-off parasitics
+(``runs/release_5/clock_tree.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - insertion mean / worst SS (ps)
+     - TT (ps)
+     - FF (ps)
+     - skew SS / TT / FF (ps)
+   * - core_clk
+     - 324.4 / 362.7
+     - 263.3 / 302.9
+     - 231.1 / 273.5
+     - 77.3 / 76.8 / 79.5
+   * - host_clk
+     - 291.1 / 330.4
+     - 236.9 / 270.6
+     - 206.2 / 237.8
+     - 74.6 / 64.5 / 60.0
+   * - ring_clk
+     - 309.2 / 315.3
+     - 231.0 / 234.9
+     - 185.2 / 188.0
+     - 9.9 / 6.3 / 5.8
+
+core_clk's skew is met at every corner for the first time (121.2 / 100.9 /
+94.3 ps in eco_trial_2), with 0.5 ps to spare at FF, and its worst insertion
+at SS fell from 400.7 to 362.7 ps, still over 350. The balancing judges
+arrivals at the slow corner only; that FF keeps its skew under 80 ps was
+seen here, not aimed at.
+
+The project's own scripts
+-------------------------
+
+``make -k checks`` after the sign-off run:
+
+- ``clock_tree_report`` failed: core_clk worst insertion 362.7 ps at SS
+  against 350; every skew and every other insertion met.
+- ``hold_buffers`` passed: 16,934 buffers, 1,377.3 um2, 9.31% of 14,794.8
+  um2 (9.81% in eco_trial_2); core 1,193.4, host 125.2, ring 9.1 um2, 49.6
+  um2 ending at ports or unclocked pins; needed by the hold checks at SS /
+  TT / FF 0.37 / 1.14 / 3.30%, by shift mode alone 0.06% at SS, by none
+  6.00% (``runs/release_5/hold_buffers.txt``).
+- ``vt_share`` passed: SLVT 5.44% (5,646 of 103,739 cells; 3.77% in
+  eco_trial_2, the core tree's cells now mostly SL).
+- ``utilization`` passed: 51.84%.
+- ``reset_xcheck`` passed: 30 outputs, 1,131 samples, none unknown.
+- ``scan_shift_sim`` passed: 16 chains, 18,633 flops, 2 lockup latches, no
+  failing chain (``runs/release_5/own_checks.txt``).

@@ -9,49 +9,37 @@ is `tailwind_rve`, one flat hard block on ASAP7 with 22 SRAM macros, built with 
 
 ![Routed layout](doc/layout_routed.png)
 
-The picture is the routed design of run `release_4` (run record release_4, commit 81e84e7, RTL 145416c), drawn from
+The picture is the routed design of run `release_5` (run record release_5, commit 3622ac1, RTL 145416c), drawn from
 its GDS with fill by `scripts/layout_picture.py` with the signal layers up to M4: the twelve FIFO register files in a
 row under the AXI pins, the TX and RX staging pairs, the message table and chunk-state macro at the west, and the
 keep-out in the north-east corner.
 
 ## Status
 
-Latest run, `eco_trial_2` (run record eco_trial_2; ECO onward from release_4's routed database at commits fc6f64f and 0deb33e, not a release run): SIGNOFF FAIL, 25 passed. Setup now passes (+10.07 ps), clock-pin slew passes and hold buffers pass (9.81%), but hold fails in func at FF (-7.2 ps, 131 AXI read-data input paths) and TT (-2.1 ps), core_clk port skew is 54.2 ps (two late registers), slew is over at 19 pins (0.3252 ns) and core_clk skew / SS insertion still miss (121.2 ps, 400.7 ps). The layout picture is now from eco_trial_2's GDS. The figures below are release_4's unless named; `signoff/pending` and `runs/signoff.csv` are eco_trial_2's.
+The last whole run is `release_5` (run record release_5): `make route` and then `make signoff SIGNOFF_FLAGS=--record`
+in a fresh clone into an empty build folder, every stage from the files of commit 3622ac1 (RTL 145416c). Its first
+sign-off run met every sign-off limit: setup +10.42 ps and hold +9.07 ps over both modes and all corners, port skew,
+clock-pin slew, slew and capacitance, IR drop, DRC and LVS all pass. It still read **SIGNOFF FAIL**, because three
+rows of `signoff/pending` (hold, slew, port skew) had nothing left under them, which the command counts as a failure.
+Commit 81e3004 removed them, and `make signoff SIGNOFF_FLAGS=--record` was run again in the same clone; no flow stage
+was redone. **SIGNOFF_RERUN_RESULT**
 
-The design is **not signed off**. The last whole sign-off run is run `release_4` (run record release_4):
-`make signoff SIGNOFF_FLAGS=--record` in a fresh clone into an empty build folder, every stage from the files of
-commit 81e84e7 (RTL 145416c). It gave **SIGNOFF FAIL** with 25 checks passed; slack and clocks fail and electrical is
-open. The figures of `runs/signoff.csv` are that run's.
+What release_5 closed against `eco_trial_2` and `release_4`:
 
-What it closed against the previous run, `release_3`:
+- Hold at FF and TT on the AXI read-data inputs: the ECO now reads the constraints after its extraction, so that the
+  port budgets count from the same reference register that sign-off chooses (`flow/eco.tcl`).
+- core_clk skew: 77.3 / 76.8 / 79.5 ps at SS / TT / FF against 80 (121.2 / 100.9 / 94.3 in eco_trial_2). The ECO
+  gives the core tree's cells threshold voltages by arrival (`flow/clock_vt.tcl`); core_clk port skew followed.
+- Slew: no pin over the limit (19 in eco_trial_2); hold buffers are sized against slew as well as hold.
+- Hold buffers 9.31% of the standard-cell area (9.81% in eco_trial_2), SLVT 5.44% of cells.
 
-- Hold passes in both modes at SS, TT and FF (worst +4.5 ps): the shift-mode miss at `net_tx_ready` is gone, and its
-  pending row is removed.
-- core_clk's worst insertion is met at TT and FF (334.4 and 289.7 ps against 350), and host_clk's skew at every corner
-  (73.5 ps at SS against 80). Their pending rows are removed.
-- Hold buffers fell from 13.05% to 11.27% of the standard-cell area (16,703 buffers, mostly HB delay cells).
-- Setup at SS went from -46.8 ps at 225 endpoints to -19.4 ps at 11, core_clk port skew from 65.1 / 56.8 ps at SS /
-  TT to 53.7 ps at SS (one register 0.4 ps over, met at TT and FF), and slew from two pins 1.2 ps over to one pin
-  0.04 ps over. The changes were the HB delay cells for the tree step's hold repair (commit 0dd7151) and the ECO's
-  margins taken from release_3's losses (commit 81e84e7).
+What is open, in `signoff/pending` with its figure, cause and attempts:
 
-What is open, each row in `signoff/pending` with its figure, cause and attempts:
+- core_clk's worst insertion at SS, 362.7 ps against 350 (met at TT and FF), a target of the project's clock-tree
+  report, not of the sign-off command. With every tree cell at the fastest threshold voltage the tree still reaches
+  about 360 ps, so it needs a shallower tree at the tree step.
 
-- Setup at SS, -19.4 ps at 11 endpoints (`u_put_builder.apply_entry[0]` into `next_put_beats[4]`), of which the core
-  tree's spread costs that path 87 ps.
-- core_clk port skew at SS, 53.7 ps against 53.3 at one register.
-- Clock-pin slew at TT, 65.1 ps against 60 at 13 pins of host_clk, new in this run (met in `release_3`).
-- Slew at one clock-gate enable, 0.32004 ns against 0.32 at SS.
-- core_clk skew 124.4 / 106.8 / 97.5 ps at SS / TT / FF against 80, and its worst insertion at SS, 413.4 ps against
-  350.
-- Hold buffers take 11.27% of the standard-cell area against 10%; 8.43% are needed by no corner's hold check on the
-  final database, most of them put in by the tree step's hold repair for clock arrivals that the routed tree does not
-  keep.
-
-Commit bce31f6 adds an optional tree-step move of late core_clk port registers one tree level up
-(`flow/port_retap.tcl`, off unless `PORT_RETAP_PS` is set). In its tree-step trial (run record release_4) the hold
-repair stopped at -32.3 ps, so it stays off; no whole run has built it. This is one flat level, so the sign-off run's timing is the flat timing. Release 1.0 has not
-been made: the release run and `signoff run --release` wait for SIGNOFF PASS.
+This is one flat level, so the sign-off run's timing is the flat timing. Release 1.0: RELEASE_STATE
 
 ## RTL freeze
 
@@ -69,30 +57,30 @@ to build it (84,962 cells at synthesis), and the figures in the table below are 
 
 ## Targets and measured results
 
-Figures of the routed design are from run `release_4` (every stage from commit 81e84e7, RTL 145416c) and its whole
-sign-off run, unless the row says otherwise.
+Figures of the routed design are from run `release_5` (every stage from commit 3622ac1, RTL 145416c) and its
+sign-off runs, unless the row says otherwise.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| 64 KB message drain, first to last put beat | at most 2,048 core cycles | 2,048 (`bench_drain_cycles`); 52 cycles from first read data to first put beat | sign-off `bench`, `release_4` |
+| 64 KB message drain, first to last put beat | at most 2,048 core cycles | 2,048 (`bench_drain_cycles`); 52 cycles from first read data to first put beat | sign-off `bench`, `release_5` |
 | Line rate, 24 long messages, 490 ns host latency | 25 GB/s at the put port | 28.2 GB/s at WINDOW 8 (and at 16 and 24 in a local build) | bench `test=workload`, d2f6142 |
 | Doorbell to first read request | at most 8 core cycles | at the pins at most 9.28 ns, against 12.53 ns (8 core cycles plus 4 host cycles for the crossing and the AR port register) | bench, seven runs, d2f6142 |
-| Size | about 50,000 cells, WINDOW 8 to 24 | 84,940 at synthesis with WINDOW 8, the smallest accepted; the planned size is corrected, not met | sign-off `size`, `release_4` |
+| Size | about 50,000 cells, WINDOW 8 to 24 | 84,940 at synthesis with WINDOW 8, the smallest accepted; the planned size is corrected, not met | sign-off `size`, `release_5` |
 | Starting utilization | 52% | 51.3% at the floorplan (core less keep-out) | freeze, 10f342d |
-| Setup at SS, 0.63 V, 100 C, 5% OCV | WNS >= 0 | missed: -19.4 ps in func at SS, 11 endpoints (`u_put_builder`, 87 ps of it the core tree's spread) | sign-off `slack`, `release_4` |
-| Hold at SS, TT and FF | WNS >= 0 | met in func and shift at SS, TT and FF (worst +4.5 ps) | sign-off `slack`, `release_4` |
-| Skew / insertion per domain, functional mode | 80 ps / 350 ps | missed by core_clk: 124.4 / 413.4 ps at SS, 106.8 / 334.4 at TT, 97.5 / 289.7 at FF (skew missed at every corner, insertion at SS only); met by host_clk (73.5 / 329.6 ps at SS) and ring_clk (9.6 / 315.2 ps at SS) | `clock_tree_report`, `release_4` (sign-off parasitics) |
-| Global routing | no overflow, signals on M2 to M7 | 0 overflow (849,624 um); detailed routing and the ECO's routing ended with 0 violations (681,453 um) | `release_4` |
-| Routing, DRC, LVS, antennas | clean | `routing`, `drc` and `lvs` pass; the kit has no antenna rules | sign-off, `release_4` |
-| Clock-domain crossings, structure, equivalence, RTL | every crossing listed and of its scheme | pass | sign-off, `release_4` |
-| Port skew, clock-pin slew | registers on port paths within 5% of the period of the mean; 60 ps | port skew missed by core_clk at SS: 53.7 ps against 53.3 (1 of 873 port registers), met at TT and FF; clock-pin slew missed at TT: 65.1 ps at 13 host_clk pins | sign-off `clocks`, `release_4` |
-| Slew, capacitance | Liberty's limits | slew missed at 1 pin at SS, 0.32004 ns against 0.32; capacitance met | sign-off `electrical`, `release_4` |
-| Hold buffers | under 10% of standard-cell area | missed: 11.27% (16,703 buffers, 1,704.6 um2 of 15,123.9 um2); core 1,487.6, host 135.5, ring 8.7 um2; only 0.33 / 0.78 / 2.85% are needed by the hold checks at SS / TT / FF, 0.02% by shift mode alone, and 8.43% by none | `hold_buffers`, `release_4` |
-| SLVT share | at most 32% of cells | 3.71% (3,844 of 103,522) | `vt_share`, `release_4` |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | WNS >= 0 | met: +10.42 ps (worst over both modes) | sign-off `slack`, `release_5` |
+| Hold at SS, TT and FF | WNS >= 0 | met in func and shift at SS, TT and FF (worst +9.07 ps) | sign-off `slack`, `release_5` |
+| Skew / insertion per domain, functional mode | 80 ps / 350 ps | skew met by every domain at every corner (core_clk 77.3 / 76.8 / 79.5 ps at SS / TT / FF); insertion missed by core_clk at SS only, 362.7 ps (302.9 at TT, 273.5 at FF); host_clk 74.6 / 330.4 ps and ring_clk 9.9 / 315.3 ps at SS | `clock_tree_report`, `release_5` (sign-off parasitics) |
+| Global routing | no overflow, signals on M2 to M7 | 0 overflow (849,624 um); detailed routing and the ECO's routing ended with 0 violations (680,676 um) | `release_5` |
+| Routing, DRC, LVS, antennas | clean | `routing`, `drc` and `lvs` pass; the kit has no antenna rules | sign-off, `release_5` |
+| Clock-domain crossings, structure, equivalence, RTL | every crossing listed and of its scheme | pass | sign-off, `release_5` |
+| Port skew, clock-pin slew | registers on port paths within 5% of the period of the mean; 60 ps | met at every corner, in both modes | sign-off `clocks`, `release_5` |
+| Slew, capacitance | Liberty's limits | met | sign-off `electrical`, `release_5` |
+| Hold buffers | under 10% of standard-cell area | met: 9.31% (16,934 buffers, 1,377.3 um2 of 14,794.8 um2); core 1,193.4, host 125.2, ring 9.1 um2; 0.37 / 1.14 / 3.30% are needed by the hold checks at SS / TT / FF, 0.06% by shift mode alone at SS, and 6.00% by none | `hold_buffers`, `release_5` |
+| SLVT share | at most 32% of cells | 5.44% (5,646 of 103,739) | `vt_share`, `release_5` |
 | Static IR drop | within 2% per rail | 0.83% on VDD, 0.79% on VSS | sign-off `ir`, `release_4` |
-| Power, workload at TT | reported, no limit | 151.9 mW (105.4 mW internal) | sign-off `power`, `release_4` |
-| Gate-level simulation | every run from three random starts and all ones | 24 of 24 runs pass on the synthesized and final netlists | sign-off `gatesim`, `release_4` |
-| Scan shift through every chain | every chain | 16 chains of 1,164 to 1,165 (18,633 flops, 2 lockup latches), no failing chain | `scan_shift_sim`, `release_4` |
+| Power, workload at TT | reported, no limit | 153.5 mW | sign-off `power`, `release_5` |
+| Gate-level simulation | every run from three random starts and all ones | 24 of 24 runs pass on the synthesized and final netlists | sign-off `gatesim`, `release_5` |
+| Scan shift through every chain | every chain | 16 chains of 1,164 to 1,165 (18,633 flops, 2 lockup latches), no failing chain | `scan_shift_sim`, `release_5` |
 | Mutants caught | 85% over all modules, 70% in control logic | 27 of 30 (90%); control logic 19 of 20 (95%); the survivors and their reasons are in `tb/mutant_survivors` | sign-off `mutants`, `release_4` |
 | Coverage | 90% of lines and branches | 99.1% lines, 97.5% branches | sign-off `coverage`, `release_4` |
 
