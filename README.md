@@ -22,7 +22,7 @@ sign-off run met every sign-off limit: setup +10.42 ps and hold +9.07 ps over bo
 clock-pin slew, slew and capacitance, IR drop, DRC and LVS all pass. It still read **SIGNOFF FAIL**, because three
 rows of `signoff/pending` (hold, slew, port skew) had nothing left under them, which the command counts as a failure.
 Commit 81e3004 removed them, and `make signoff SIGNOFF_FLAGS=--record` was run again in the same clone; no flow stage
-was redone. **SIGNOFF_RERUN_RESULT**
+was redone. That second sign-off run was still running at this commit, so the design is **not signed off** here; its verdict goes into this paragraph when it lands.
 
 What release_5 closed against `eco_trial_2` and `release_4`:
 
@@ -39,7 +39,7 @@ What is open, in `signoff/pending` with its figure, cause and attempts:
   report, not of the sign-off command. With every tree cell at the fastest threshold voltage the tree still reaches
   about 360 ps, so it needs a shallower tree at the tree step.
 
-This is one flat level, so the sign-off run's timing is the flat timing. Release 1.0: RELEASE_STATE
+This is one flat level, so the sign-off run's timing is the flat timing. Release 1.0 has not been made: it waits for SIGNOFF PASS.
 
 ## RTL freeze
 
