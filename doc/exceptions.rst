@@ -23,7 +23,10 @@ past it (``make exception-counts-selftest`` shows this on a
 ``-reset_path`` option). The figures below are from the routed database of
 run ``full_pass_1`` (RTL 10f342d) with the constraint files of commit
 8a9b656. The script's output is kept in
-``runs/excerpts/views_exception_counts.txt``.
+``runs/excerpts/views_exception_counts.txt``. On the final database of run
+``release_5`` (RTL 145416c, constraint files of commit 81e3004) every
+exception matched the same objects and endpoints
+(``runs/release_5/exception_counts.txt``).
 
 
 Functional mode
@@ -35,7 +38,7 @@ Functional mode
 
    * - Exception
      - Objects matched by query
-     - Count in full_pass_1
+     - Count in full_pass_1 and release_5
      - Reason
    * - ``set_case_analysis 0``
      - ``scan_en`` port
@@ -124,7 +127,7 @@ Shift mode
 
    * - Exception
      - Objects matched by query
-     - Count in full_pass_1
+     - Count in full_pass_1 and release_5
      - Reason
    * - ``set_case_analysis 1``
      - ``scan_en`` port
