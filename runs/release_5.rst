@@ -130,6 +130,21 @@ The three rows (``tailwind_rve:slack:hold/func/*``,
 removed at commit 81e3004, with the core_clk skew rows, which the clock-tree
 report no longer misses.
 
+Second sign-off
+---------------
+
+With the three rows removed (commit 81e3004, pulled into the same clone),
+``make signoff SIGNOFF_FLAGS=--record NUM_CORES=8 SIGNOFF_CORES=12`` ran
+again. No flow stage was redone, since no stage's inputs had changed, and
+the sign-off run read the same database: **SIGNOFF PASS**, 28 checks passed,
+not applicable: frozen, antenna, rebuilt, levels, faults, record
+(``runs/release_5/signoff_summary.txt``). Its figures are those of the first
+run (setup +10.42 ps, hold +9.07 ps, cell area 14,795 um2, wire 680,676 um,
+power 153.5 mW), and ``runs/signoff.csv`` now holds them. Static IR drop
+(from the command's IR logs) was 0.83% on VDD and 0.79% on VSS, 5.84 and
+5.55 mV at 0.70 V. Coverage was 99.1% of lines and 97.5% of branches, and
+27 of 30 mutants were caught (19 of 20 in control logic).
+
 Clock trees
 -----------
 
@@ -169,7 +184,8 @@ seen here, not aimed at.
 The project's own scripts
 -------------------------
 
-``make -k checks`` after the sign-off run:
+``make -k checks`` after each sign-off run (the two gave the same figures and
+verdicts):
 
 - ``clock_tree_report`` failed: core_clk worst insertion 362.7 ps at SS
   against 350; every skew and every other insertion met.

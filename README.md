@@ -22,7 +22,9 @@ sign-off run met every sign-off limit: setup +10.42 ps and hold +9.07 ps over bo
 clock-pin slew, slew and capacitance, IR drop, DRC and LVS all pass. It still read **SIGNOFF FAIL**, because three
 rows of `signoff/pending` (hold, slew, port skew) had nothing left under them, which the command counts as a failure.
 Commit 81e3004 removed them, and `make signoff SIGNOFF_FLAGS=--record` was run again in the same clone; no flow stage
-was redone. That second sign-off run was still running at this commit, so the design is **not signed off** here; its verdict goes into this paragraph when it lands.
+was redone. That second sign-off run gave **SIGNOFF PASS** (28 checks passed; not applicable: frozen, antenna, rebuilt, levels,
+faults, record), so the design is signed off at commit 81e3004 in both modes at every corner. `runs/signoff.csv`
+holds that run's figures.
 
 What release_5 closed against `eco_trial_2` and `release_4`:
 
@@ -39,7 +41,7 @@ What is open, in `signoff/pending` with its figure, cause and attempts:
   report, not of the sign-off command. With every tree cell at the fastest threshold voltage the tree still reaches
   about 360 ps, so it needs a shallower tree at the tree step.
 
-This is one flat level, so the sign-off run's timing is the flat timing. Release 1.0 has not been made: it waits for SIGNOFF PASS.
+This is one flat level, so the sign-off run's timing is the flat timing. Release 1.0: `signoff run signoff/tailwind_rve.toml --release` on release_5's build was still running at this commit.
 
 ## RTL freeze
 
@@ -77,12 +79,12 @@ sign-off runs, unless the row says otherwise.
 | Slew, capacitance | Liberty's limits | met | sign-off `electrical`, `release_5` |
 | Hold buffers | under 10% of standard-cell area | met: 9.31% (16,934 buffers, 1,377.3 um2 of 14,794.8 um2); core 1,193.4, host 125.2, ring 9.1 um2; 0.37 / 1.14 / 3.30% are needed by the hold checks at SS / TT / FF, 0.06% by shift mode alone at SS, and 6.00% by none | `hold_buffers`, `release_5` |
 | SLVT share | at most 32% of cells | 5.44% (5,646 of 103,739) | `vt_share`, `release_5` |
-| Static IR drop | within 2% per rail | 0.83% on VDD, 0.79% on VSS | sign-off `ir`, `release_4` |
+| Static IR drop | within 2% per rail | 0.83% on VDD, 0.79% on VSS (5.84 and 5.55 mV at 0.70 V) | sign-off `ir`, `release_5` |
 | Power, workload at TT | reported, no limit | 153.5 mW | sign-off `power`, `release_5` |
 | Gate-level simulation | every run from three random starts and all ones | 24 of 24 runs pass on the synthesized and final netlists | sign-off `gatesim`, `release_5` |
 | Scan shift through every chain | every chain | 16 chains of 1,164 to 1,165 (18,633 flops, 2 lockup latches), no failing chain | `scan_shift_sim`, `release_5` |
-| Mutants caught | 85% over all modules, 70% in control logic | 27 of 30 (90%); control logic 19 of 20 (95%); the survivors and their reasons are in `tb/mutant_survivors` | sign-off `mutants`, `release_4` |
-| Coverage | 90% of lines and branches | 99.1% lines, 97.5% branches | sign-off `coverage`, `release_4` |
+| Mutants caught | 85% over all modules, 70% in control logic | 27 of 30 (90%); control logic 19 of 20 (95%); the survivors and their reasons are in `tb/mutant_survivors` | sign-off `mutants`, `release_5` |
+| Coverage | 90% of lines and branches | 99.1% lines, 97.5% branches | sign-off `coverage`, `release_5` |
 
 ## Building and testing
 
