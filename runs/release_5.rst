@@ -200,3 +200,16 @@ verdicts):
 - ``reset_xcheck`` passed: 30 outputs, 1,131 samples, none unknown.
 - ``scan_shift_sim`` passed: 16 chains, 18,633 flops, 2 lockup latches, no
   failing chain (``runs/release_5/own_checks.txt``).
+
+Views and exception counts
+--------------------------
+
+``make -j4 views`` ran on release_5's final database and the second sign-off
+run's folder, beside the release run below, in about 15 minutes: every view
+was built and every read-back passed, with the same lines as in release_4 but
+for the cell counts (103,761 cells in the netlist, 258,345 instances with the
+physical cells; ``runs/release_5/views_readback.txt``). The port arcs of the
+six models against the block are in ``runs/release_5/views_port_arcs.txt``;
+the 36 setup and hold arcs equal the block's without derate within 0.1 ps,
+as in release_4. ``make exception-counts`` passed with the same counts and
+matches as release_4 (``runs/release_5/exception_counts.txt``).
