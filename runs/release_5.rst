@@ -213,3 +213,13 @@ six models against the block are in ``runs/release_5/views_port_arcs.txt``;
 the 36 setup and hold arcs equal the block's without derate within 0.1 ps,
 as in release_4. ``make exception-counts`` passed with the same counts and
 matches as release_4 (``runs/release_5/exception_counts.txt``).
+
+Release
+-------
+
+``signoff run signoff/tailwind_rve.toml --release -j 8 --out
+build/signoff/release`` on the same build, after the second sign-off run,
+gave **SIGNOFF PASS**, 29 checks passed; not applicable: frozen, antenna,
+rebuilt, levels, faults (``runs/release_5/release_summary.txt``). Its
+``record`` check found the run's figures within 2% of ``runs/signoff.csv``.
+Commit 81e3004 is tagged ``v1.0``.
