@@ -62,6 +62,21 @@ set_propagated_clock [all_clocks]
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_before.spef
 }
+
+# Wide clock trunks (flow/clock_trunk.tcl): the core_clk tree's inner nets
+# with 8 ps or more of wire delay at the slow corner are routed again at
+# twice the width on M6 and M7 (below, with the nets that the repair
+# changes). Until then they are timed on the extraction with half their
+# resistance and 1.1 times their capacitance, so that the balancing and the
+# repair see the clock as it is to be routed.
+source flow/clock_trunk.tcl
+set trunk_nets [lmap entry [clock_trunk_nets core_clk 8] {lindex $entry 0}]
+set eco_spef $::env(RESULTS_DIR)/5_eco_trunk.spef
+clock_trunk_estimate $::env(RESULTS_DIR)/5_eco_before.spef $eco_spef $trunk_nets 0.5 1.1
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $eco_spef
+}
+
 source flow/clock_vt.tcl
 clock_vt_balance core_clk 66 1
 
@@ -80,7 +95,7 @@ source $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 source $::env(LAYER_PARASITICS_FILE)
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_before.spef
+  read_spef -corner $corner $eco_spef
 }
 report_port_references
 report_state before
@@ -177,9 +192,12 @@ report_state hold_trim
 # repair reached +0.07 ps of setup slack and the rerouted design -106.6 ps.
 # The placement estimate is made the source for changed nets, and the
 # extracted parasitics are read again over it for every net that stays.
+# The trunk nets take their rule and layers here, after the clock fixes,
+# and keep the scaled extraction.
+set trunk_nets [clock_trunk_route $trunk_nets CLOCK_TRUNK M6 M7]
 estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_before.spef
+  read_spef -corner $corner $eco_spef
 }
 report_state reread
 

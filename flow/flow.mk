@@ -85,7 +85,7 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb
 # which the final report, the GDS and sign-off take the design.
 
 $(FLOW_STAMPS)/eco.sha1: FORCE
-	@$(call flow_stamp,flow/eco.tcl flow/clock_eco.tcl flow/clock_vt.tcl flow/hold_trim.tcl constraints/func.sdc constraints/flow.sdc)
+	@$(call flow_stamp,flow/eco.tcl flow/clock_eco.tcl flow/clock_trunk.tcl flow/clock_vt.tcl flow/hold_trim.tcl constraints/func.sdc constraints/flow.sdc)
 
 $(FLOW_STAMPS)/eco_vt.sha1: FORCE
 	@$(call flow_stamp,flow/eco_vt.tcl flow/clock_vt.tcl)

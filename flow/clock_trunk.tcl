@@ -1,0 +1,187 @@
+# Wide clock trunks on M6 and M7, routed again in the ECO
+#
+# The core_clk tree starts at the west pin and is balanced from the middle
+# of the die, so a register near the west edge is reached over about 320 um
+# of trunk. On release_5's sign-off extraction at SS the latest register
+# (362.7 ps, against the clock-tree report's 350) had 111 ps of wire delay on
+# its way: 27.9 ps on the 158 um root net (mostly M6) and 43.0 ps on one
+# level-5 net of 8 leaf buffers routed on M4 and M5 (108 and 90 um), at the
+# minimum width of the tree's rule (double spacing only). The tree's inner
+# nets, those whose every load is a buffer or inverter, carry little
+# capacitance besides their wire and are few (116 in release_5), so they are
+# given twice the width on M6 and M7, whose resistance at the minimum width
+# is 11.9 and 12.5 ohm/um against 20.3 and 19.3 on M4 and M5 (the
+# platform's layer values). A trial on release_5's extraction, with the
+# resistance of the 31 inner nets of 8 ps or more of wire delay scaled by
+# 0.6 (capacitance by 1.1), put the latest register at 339.1 ps and the
+# skew at 70.0 ps; scaled by 0.4, 328.0 ps and 71.8 ps.
+#
+# clock_trunk_nets CLOCK MIN_WIRE_PS: the inner nets of the clock's tree
+#   whose wire delay (latest load arrival less the driver's arrival, late
+#   arrivals at the slow corner) is MIN_WIRE_PS or more, as {db_net ps} pairs.
+# clock_trunk_estimate IN OUT NETS R_SCALE C_SCALE: a copy of the SPEF IN in
+#   which those nets' resistances and capacitances are scaled, so that the
+#   repair before routing times them as they are to be routed; errors unless
+#   every net is found.
+# clock_trunk_route NETS NDR MIN_LAYER MAX_LAYER: the nets get the rule NDR
+#   (twice the width and spacing on every layer, made where missing), the
+#   global router's layer range for inner clock nets is set (the router
+#   applies it to clock nets that clock no register), and each net is made
+#   anew under its name, so that incremental global routing routes it again;
+#   returns the new nets. Called after global_route -start_incremental.
+
+proc clock_trunk_pin {iterm} {
+  # (a database name escapes the brackets, so it serves as a pattern)
+  set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  if {[llength $pin] != 1} {
+    error "clock_trunk: no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return $pin
+}
+
+proc clock_trunk_nets {clock_name min_wire_ps} {
+  set found {}
+  set inner 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    set all_buffers 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver $iterm
+      } elseif {[$iterm getIoType] eq "INPUT"} {
+        if {![regexp {^(BUF|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
+          set all_buffers 0
+          break
+        }
+        lappend loads $iterm
+      }
+    }
+    if {!$all_buffers || $driver eq "" || ![llength $loads]} {
+      continue
+    }
+    set driver_pin [clock_trunk_pin $driver]
+    if {$clock_name ni [lmap clock [get_property $driver_pin clocks] {get_name $clock}]} {
+      continue
+    }
+    incr inner
+    set start [get_property $driver_pin arrival_max_rise]
+    if {![string is double -strict $start]} {
+      error "clock_trunk: no clock arrival at [get_full_name $driver_pin]"
+    }
+    set wire 0.0
+    foreach load $loads {
+      set arrival [get_property [clock_trunk_pin $load] arrival_max_rise]
+      if {![string is double -strict $arrival]} {
+        error "clock_trunk: no clock arrival at a load of [$net getName]"
+      }
+      set wire [expr {max($wire, $arrival - $start)}]
+    }
+    if {$wire >= $min_wire_ps} {
+      lappend found [list $net $wire]
+    }
+  }
+  utl::info FLW 110 [format "clock_trunk: %s has %d inner nets, %d with %.0f ps or more of wire delay" \
+    $clock_name $inner [llength $found] $min_wire_ps]
+  return $found
+}
+
+proc clock_trunk_estimate {spef_in spef_out nets r_scale c_scale} {
+  set wanted [dict create]
+  foreach net $nets {
+    dict set wanted [$net getName] 1
+  }
+  set ids [dict create]
+  set in [open $spef_in r]
+  set out [open $spef_out w]
+  fconfigure $in -buffersize 1048576
+  fconfigure $out -buffersize 1048576
+  set section header
+  set scaled 0
+  set current 0
+  while {[gets $in line] >= 0} {
+    set first [string index $line 0]
+    if {$first eq "*"} {
+      set word [lindex [split $line " "] 0]
+      switch -- $word {
+        *NAME_MAP { set section map }
+        *PORTS { set section ports }
+        *D_NET {
+          set fields [split $line " "]
+          set name [lindex $fields 1]
+          if {[dict exists $ids $name]} {
+            set name [dict get $ids $name]
+          }
+          set current [dict exists $wanted $name]
+          if {$current} {
+            incr scaled
+            dict unset wanted $name
+            set line "*D_NET [lindex $fields 1] [expr {[lindex $fields 2] * $c_scale}]"
+          }
+          set section net
+        }
+        *CAP { set section cap }
+        *RES { set section res }
+        *END { set current 0; set section between }
+        default {
+          if {$section eq "map"} {
+            set fields [split $line " "]
+            if {[dict exists $wanted [lindex $fields 1]]} {
+              dict set ids [lindex $fields 0] [lindex $fields 1]
+            }
+          }
+        }
+      }
+    } elseif {$current && [string is digit -strict $first]} {
+      set fields [split [string trim $line] " "]
+      if {$section eq "cap"} {
+        lset fields end [expr {[lindex $fields end] * $c_scale}]
+      } elseif {$section eq "res"} {
+        lset fields end [expr {[lindex $fields end] * $r_scale}]
+      }
+      set line [join $fields " "]
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+  if {[dict size $wanted]} {
+    error "clock_trunk: [dict size $wanted] nets not in $spef_in: [dict keys $wanted]"
+  }
+  utl::info FLW 111 [format "clock_trunk: %d nets estimated with %.2f of their resistance and %.2f of their capacitance in %s" \
+    $scaled $r_scale $c_scale [file tail $spef_out]]
+}
+
+proc clock_trunk_route {nets ndr_name min_layer max_layer} {
+  set block [ord::get_db_block]
+  set ndr [$block findNonDefaultRule $ndr_name]
+  if {$ndr eq "NULL"} {
+    create_ndr -name $ndr_name -width *2 -spacing *2
+    set ndr [$block findNonDefaultRule $ndr_name]
+    if {$ndr eq "NULL"} {
+      error "clock_trunk: rule $ndr_name was not made"
+    }
+  }
+  # The global router routes a net again only where its pins moved, so each
+  # net is made anew under its own name, with its pins, rule and type.
+  set renewed {}
+  foreach net $nets {
+    set name [$net getName]
+    set fresh [odb::dbNet_create $block "${name}_trunk"]
+    $fresh setSigType CLOCK
+    $fresh setNonDefaultRule $ndr
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $fresh
+    }
+    odb::dbNet_destroy $net
+    $fresh rename $name
+    lappend renewed $fresh
+  }
+  set_routing_layers -clock $min_layer-$max_layer
+  utl::info FLW 112 "clock_trunk: [llength $renewed] nets given rule $ndr_name, to be routed again on $min_layer to $max_layer"
+  return $renewed
+}
