@@ -16,6 +16,14 @@
 # 0.6 (capacitance by 1.1), put the latest register at 339.1 ps and the
 # skew at 70.0 ps; scaled by 0.4, 328.0 ps and 71.8 ps.
 #
+# The rule widens M6 and M7 only. Every routing layer of the kit takes
+# rectangles only (LEF58_RECTONLY on M2 to M7), most likely broken where a wide segment
+# met a minimum-width one, such as a pin's stub or a via's landing, the
+# shape was no rectangle: with twice the width on every layer, the ECO's
+# detailed routing of the first try stood at 947 violations after 10
+# iterations (819 of them rect-only on M5, 102 on M4, none on M6), against
+# 96 after 4 in release_5, and was stopped.
+#
 # clock_trunk_nets CLOCK MIN_WIRE_PS: the inner nets of the clock's tree
 #   whose wire delay (latest load arrival less the driver's arrival, late
 #   arrivals at the slow corner) is MIN_WIRE_PS or more, as {db_net ps} pairs.
@@ -24,7 +32,8 @@
 #   repair before routing times them as they are to be routed; errors unless
 #   every net is found.
 # clock_trunk_route NETS NDR MIN_LAYER MAX_LAYER: the nets get the rule NDR
-#   (twice the width and spacing on every layer, made where missing), the
+#   (made where missing: twice the width on MIN_LAYER and MAX_LAYER, the
+#   minimum width below them, twice the spacing on every layer), the
 #   global router's layer range for inner clock nets is set (the router
 #   applies it to clock nets that clock no register), and each net is made
 #   anew under its name, so that incremental global routing routes it again;
@@ -159,7 +168,7 @@ proc clock_trunk_route {nets ndr_name min_layer max_layer} {
   set block [ord::get_db_block]
   set ndr [$block findNonDefaultRule $ndr_name]
   if {$ndr eq "NULL"} {
-    create_ndr -name $ndr_name -width *2 -spacing *2
+    create_ndr -name $ndr_name -width [list $min_layer *2 $max_layer *2] -spacing *2
     set ndr [$block findNonDefaultRule $ndr_name]
     if {$ndr eq "NULL"} {
       error "clock_trunk: rule $ndr_name was not made"
