@@ -1061,6 +1061,23 @@ database this took the registers' arrivals at SS from 279.6 to 400.7 ps
 to 283.7 to 360.8 ps; the earliest registers' branches then stood at R,
 the slowest flavour, which bounds what the method reaches.
 
+Before that balancing the ECO widens the core_clk tree's trunk. The tree
+starts at the west pin and is balanced from the middle of the die, so the
+latest registers of run release_5, near the west edge, were reached over
+about 320 um of trunk with 111 ps of wire delay at SS, 43 ps of it on one
+net of eight leaf buffers routed on M4 and M5 at the minimum width. The
+tree's inner nets (every load a buffer or an inverter) with 8 ps or more of
+wire delay at the slow corner, 30 of 42 in release_5's routed database, are
+made anew with twice the width on M6 and M7 and twice the spacing, and the
+global router's layer range for clock nets that clock no register is set to
+M6 and M7, so that the ECO routes them there. Until they are routed they are
+timed on the extraction with half their resistance and 1.1 times their
+capacitance. On release_5's routed database that estimate took the balanced
+register arrivals at SS from 283.3 to 360.2 ps to 259.9 to 325.9 ps. The
+wider rule stays on M6 and M7, since M2 to M7 take rectangles only and a
+trial with twice the width on every layer left the ECO's detailed routing
+with hundreds of rect-only violations on M4 and M5.
+
 IR drop
 -------
 
