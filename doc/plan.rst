@@ -1061,7 +1061,8 @@ database this took the registers' arrivals at SS from 279.6 to 400.7 ps
 to 283.7 to 360.8 ps; the earliest registers' branches then stood at R,
 the slowest flavour, which bounds what the method reaches.
 
-Before that balancing the ECO widens the core_clk tree's trunk. The tree
+Before that balancing the ECO can widen the core_clk tree's trunk, where
+``CLOCK_TRUNK_MIN_PS`` is set (it is not by default). The tree
 starts at the west pin and is balanced from the middle of the die, so the
 latest registers of run release_5, near the west edge, were reached over
 about 320 um of trunk with 111 ps of wire delay at SS, 43 ps of it on one
@@ -1076,7 +1077,13 @@ capacitance. On release_5's routed database that estimate took the balanced
 register arrivals at SS from 283.3 to 360.2 ps to 259.9 to 325.9 ps. The
 wider rule stays on M6 and M7, since M2 to M7 take rectangles only and a
 trial with twice the width on every layer left the ECO's detailed routing
-with hundreds of rect-only violations on M4 and M5.
+with hundreds of rect-only violations on M4 and M5. In run trunk_trial_1 the
+step met the clock-tree report's insertion target at every corner (core_clk
+341.9 ps at SS), but the routed trunk did not arrive as estimated (five of
+the nets became slower), hold missed by 11.37 ps at FF at the FIFO register
+files' inputs, and the deck bars a width of an even multiple of the minimum
+on M6 and M7 (M6.W.3, M7.W.3). The next form routes the trunk at three times
+the width before the hold repair.
 
 IR drop
 -------

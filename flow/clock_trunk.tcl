@@ -16,13 +16,13 @@
 # 0.6 (capacitance by 1.1), put the latest register at 339.1 ps and the
 # skew at 70.0 ps; scaled by 0.4, 328.0 ps and 71.8 ps.
 #
-# The rule widens M6 and M7 only. Every routing layer of the kit takes
-# rectangles only (LEF58_RECTONLY on M2 to M7), most likely broken where a wide segment
-# met a minimum-width one, such as a pin's stub or a via's landing, the
-# shape was no rectangle: with twice the width on every layer, the ECO's
-# detailed routing of the first try stood at 947 violations after 10
-# iterations (819 of them rect-only on M5, 102 on M4, none on M6), against
-# 96 after 4 in release_5, and was stopped.
+# The rule widens M6 and M7 only. M2 to M7 take rectangles only
+# (LEF58_RECTONLY in the kit's technology file). With twice the width on
+# every layer, the ECO's detailed routing in the first try of run
+# trunk_trial_1 stood at 947 violations after 10 iterations (819 of them
+# rect-only on M5, 102 on M4, none on M6), against 96 after 4 in release_5,
+# and was stopped; the broken shapes most likely lie where a wide segment
+# meets a minimum-width one, such as a via's landing below the trunk.
 #
 # clock_trunk_nets CLOCK MIN_WIRE_PS: the inner nets of the clock's tree
 #   whose wire delay (latest load arrival less the driver's arrival, late

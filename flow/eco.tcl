@@ -63,18 +63,25 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_before.spef
 }
 
-# Wide clock trunks (flow/clock_trunk.tcl): the core_clk tree's inner nets
-# with 8 ps or more of wire delay at the slow corner are routed again at
-# twice the width on M6 and M7 (below, with the nets that the repair
-# changes). Until then they are timed on the extraction with half their
-# resistance and 1.1 times their capacitance, so that the balancing and the
-# repair see the clock as it is to be routed.
+# Wide clock trunks (flow/clock_trunk.tcl), where CLOCK_TRUNK_MIN_PS is set:
+# the core_clk tree's inner nets with that much wire delay or more at the
+# slow corner are routed again at twice the width on M6 and M7 (below, with
+# the nets that the repair changes). Until then they are timed on the
+# extraction with half their resistance and 1.1 times their capacitance, so
+# that the balancing and the repair see the clock as it is to be routed. It
+# is off by default: in run trunk_trial_1 (8 ps) it met the clock-tree
+# report's insertion target but left hold at -11.4 ps after routing, since
+# the routed trunk did not arrive as estimated.
 source flow/clock_trunk.tcl
-set trunk_nets [lmap entry [clock_trunk_nets core_clk 8] {lindex $entry 0}]
-set eco_spef $::env(RESULTS_DIR)/5_eco_trunk.spef
-clock_trunk_estimate $::env(RESULTS_DIR)/5_eco_before.spef $eco_spef $trunk_nets 0.5 1.1
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $eco_spef
+set trunk_nets {}
+set eco_spef $::env(RESULTS_DIR)/5_eco_before.spef
+if {[info exists ::env(CLOCK_TRUNK_MIN_PS)] && $::env(CLOCK_TRUNK_MIN_PS) ne ""} {
+  set trunk_nets [lmap entry [clock_trunk_nets core_clk $::env(CLOCK_TRUNK_MIN_PS)] {lindex $entry 0}]
+  set eco_spef $::env(RESULTS_DIR)/5_eco_trunk.spef
+  clock_trunk_estimate $::env(RESULTS_DIR)/5_eco_before.spef $eco_spef $trunk_nets 0.5 1.1
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $eco_spef
+  }
 }
 
 source flow/clock_vt.tcl
@@ -192,9 +199,11 @@ report_state hold_trim
 # repair reached +0.07 ps of setup slack and the rerouted design -106.6 ps.
 # The placement estimate is made the source for changed nets, and the
 # extracted parasitics are read again over it for every net that stays.
-# The trunk nets take their rule and layers here, after the clock fixes,
-# and keep the scaled extraction.
-set trunk_nets [clock_trunk_route $trunk_nets CLOCK_TRUNK M6 M7]
+# Trunk nets, where there are any, take their rule and layers here, after
+# the clock fixes, and keep the scaled extraction.
+if {[llength $trunk_nets]} {
+  set trunk_nets [clock_trunk_route $trunk_nets CLOCK_TRUNK M6 M7]
+}
 estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $eco_spef

@@ -200,3 +200,13 @@ stage did not produce that figure.
      - 0 (routing, drc and lvs pass)
      - 84,940 (synthesis)
      - 14,795 (sign-off)
+   * - `trunk_trial_1 <trunk_trial_1.rst>`_ (make signoff --record in release_5's clone; ECO and later stages from 3e45aa1, wide core_clk trunks)
+     - 145416c
+     - sign-off (SIGNOFF FAIL, 26 checks passed; drc and slack failed)
+     - +11.57 (sign-off)
+     - 0 (sign-off)
+     - -11.37 (sign-off, FF, both modes)
+     - 0
+     - 90 DRC markers (M6.W.3, M7.W.3); routing and lvs pass
+     - 84,940 (synthesis)
+     - 14,732 (sign-off)

@@ -39,7 +39,12 @@ What is open, in `signoff/pending` with its figure, cause and attempts:
 
 - core_clk's worst insertion at SS, 362.7 ps against 350 (met at TT and FF), a target of the project's clock-tree
   report, not of the sign-off command. With every tree cell at the fastest threshold voltage the tree still reaches
-  about 360 ps, so it needs a shallower tree at the tree step.
+  about 360 ps, so it needs a shallower tree at the tree step. Run `trunk_trial_1` (run record trunk_trial_1, commit
+  3e45aa1) routed the tree's 30 longest inner nets again at twice the width on M6 and M7 in the ECO: the clock-tree
+  report then passed at every corner (core_clk 341.9 ps at SS), but the run read SIGNOFF FAIL, with hold -11.37 ps at
+  FF at the FIFO register files' inputs and 90 DRC markers of a rule that bars even multiples of the minimum width on
+  M6 and M7. The step is in the flow behind `CLOCK_TRUNK_MIN_PS`, unset by default, so `make` still builds release
+  1.0's design.
 
 This is one flat level, so the sign-off run's timing is the flat timing. Release 1.0 is commit 81e3004, tagged `v1.0`: `signoff run signoff/tailwind_rve.toml --release` on release_5's build
 (the same clone, after the second sign-off run) gave **SIGNOFF PASS**, 29 checks passed, the `record` check among them
