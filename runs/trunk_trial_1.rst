@@ -10,8 +10,9 @@ checksum list in ``flow/flow.mk``). No stage up to detailed routing was
 redone; the ECO and every later stage ran from the files of 3e45aa1 (RTL
 145416c). release_5's build folder was copied aside first. It is a trial,
 not a release: release 1.0 stays run release_5 (commit 81e3004). After it,
-the trunks were put behind ``CLOCK_TRUNK_MIN_PS``, unset by default, so that
-``make`` builds release_5's ECO again.
+the trunks were put behind ``CLOCK_TRUNK_MIN_PS``, unset by default; with it
+unset the ECO takes the same steps as release_5's (read from the script, not
+run again here), and ``make eco CLOCK_TRUNK_MIN_PS=8`` repeats this trial.
 
 Why
 ---
