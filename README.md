@@ -49,7 +49,8 @@ What is open, in `signoff/pending` with its figure, cause and attempts:
 This is one flat level, so the sign-off run's timing is the flat timing. Release 1.0 is commit 81e3004, tagged `v1.0`: `signoff run signoff/tailwind_rve.toml --release` on release_5's build
 (the same clone, after the second sign-off run) gave **SIGNOFF PASS**, 29 checks passed, the `record` check among them
 (`runs/release_5/release_summary.txt`). The views of `make views` from that build read back in full
-(`runs/release_5/views_readback.txt`).
+(`runs/release_5/views_readback.txt`), and `make views-selftest` on it showed both read-backs failing on their broken
+views (`runs/release_5/views_selftest.txt`).
 
 ## RTL freeze
 
