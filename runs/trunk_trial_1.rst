@@ -91,6 +91,12 @@ The clock-tree report passed at every corner
 255.5 ps at SS / TT / FF against 350 (362.7 / 302.9 / 273.5 in release_5),
 skew 65.0 / 61.4 / 64.8 ps (77.3 / 76.8 / 79.5).
 
+``make -k checks`` ran after the sign-off run: ``clock_tree_report``,
+``hold_buffers`` (16,882 buffers, 1,315.3 um2, 8.93% of standard-cell area;
+9.31% in release_5), ``vt_share`` (SLVT 5.43%), ``utilization``,
+``reset_xcheck`` and ``scan_shift_sim`` passed (from the run's console log;
+only the clock-tree excerpt is kept).
+
 Why hold broke
 --------------
 
