@@ -51,6 +51,7 @@ scan-shift:
 checks-selftest:
 	@mkdir -p build/checks
 	tclsh scripts/clock_tree_report.tcl --selftest --log build/checks/selftest_clock | tee build/checks/selftest_clock.out; grep -q '^MISS skew_core_clk_ss_ps' build/checks/selftest_clock.out
+	tclsh scripts/clock_tree_report.tcl --selftest macro --log build/checks/selftest_clock_macro | tee build/checks/selftest_clock_macro.out; grep -q '^MISS skew_core_clk_ss_ps' build/checks/selftest_clock_macro.out && awk '$$1 == "FIGURE" && $$2 == "skew_registers_core_clk_ss_ps" { found = 1; within = $$3 <= 80 } END { exit !(found && within) }' build/checks/selftest_clock_macro.out
 	tclsh scripts/hold_buffers.tcl --selftest --log build/checks/selftest_hold | tee build/checks/selftest_hold.out; grep -q '^MISS hold_buffer_share_pct' build/checks/selftest_hold.out
 	tclsh scripts/vt_share.tcl --selftest --log build/checks/selftest_vt.log | tee build/checks/selftest_vt.out; grep -q '^MISS vt_slvt_share_pct' build/checks/selftest_vt.out
 	tclsh scripts/utilization.tcl --selftest --log build/checks/selftest_utilization.log | tee build/checks/selftest_utilization.out; grep -q '^MISS utilization_pct' build/checks/selftest_utilization.out

@@ -17,18 +17,22 @@ if {[info commands ord::get_db] eq ""} {
     --sdc constraints/func.sdc
     --timeout 1800
     --log build/checks/clock_tree_report
-    --selftest 0
+    --selftest ""
     --spef ""
   }
   for {set index 0} {$index < [llength $argv]} {incr index} {
     set name [lindex $argv $index]
-    if {$name eq "--selftest"} {
-      set option(--selftest) 1
+    set next [lindex $argv [expr {$index + 1}]]
+    if {$name eq "--selftest" && $next in {small macro}} {
+      incr index
+      set option(--selftest) $next
+    } elseif {$name eq "--selftest"} {
+      set option(--selftest) small
     } elseif {[info exists option($name)] && $index + 1 < [llength $argv]} {
       incr index
       set option($name) [lindex $argv $index]
     } else {
-      puts "usage: [file tail $script] \[--db ODB\] \[--sdc SDC\] \[--spef PATTERN\] \[--timeout SECONDS\] \[--log PREFIX\] \[--selftest\]"
+      puts "usage: [file tail $script] \[--db ODB\] \[--sdc SDC\] \[--spef PATTERN\] \[--timeout SECONDS\] \[--log PREFIX\] \[--selftest \[small|macro\]\]"
       puts FAIL
       exit 2
     }
@@ -99,14 +103,15 @@ if {[catch {
   }
 
   # design
-  if {$env(CHECK_SELFTEST)} {
+  if {$env(CHECK_SELFTEST) ne ""} {
     read_lef $platform/lef/asap7_tech_1x_201209.lef
     foreach flavour {R L SL} {
       read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
     }
     read_lef $platform/lef/fakeregfile_32x46.lef
-    read_verilog tests/cases/checks_small.v
-    link_design checks_small
+    set design [dict get {small checks_small macro checks_macro_skew} $env(CHECK_SELFTEST)]
+    read_verilog tests/cases/$design.v
+    link_design $design
     read_sdc tests/cases/checks_small.sdc
   } else {
     read_db $env(CHECK_DB)
@@ -163,15 +168,15 @@ if {[catch {
     }
 
     # sinks of the domain
-    set register_arrivals {}
+    set register_sinks {}
     foreach pin [all_registers -clock $clock_name -clock_pins] {
       set cell_name [get_property [get_cells -of_objects $pin] ref_name]
       if {[string match ICG* $cell_name] || [string match fake* $cell_name]} {
         continue
       }
-      lappend register_arrivals [get_property $pin arrival_max_rise]
+      lappend register_sinks [get_full_name $pin] [get_property $pin arrival_max_rise]
     }
-    set macro_arrivals {}
+    set macro_sinks {}
     foreach macro {fakeram_256x128 fakeregfile_32x46 fakeregfile_64x64} {
       foreach cell [get_cells -quiet -hierarchical -filter "ref_name == $macro"] {
         foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
@@ -185,37 +190,51 @@ if {[catch {
           if {$clock_name ni $pin_clocks} {
             continue
           }
-          lappend macro_arrivals [get_property $pin arrival_max_rise]
+          lappend macro_sinks [get_full_name $pin] [get_property $pin arrival_max_rise]
         }
       }
     }
-    if {[llength $register_arrivals] == 0} {
+    if {[llength $register_sinks] == 0} {
       error "no register is clocked by $clock_name"
     }
-    foreach arrival [concat $register_arrivals $macro_arrivals] {
+    set sinks [concat $register_sinks $macro_sinks]
+    foreach {pin_name arrival} $sinks {
       if {![string is double -strict $arrival]} {
-        error "a $clock_name sink has no clock arrival ($arrival)"
+        error "$clock_name sink $pin_name has no clock arrival ($arrival)"
       }
     }
 
     # figures
-    set all_arrivals [concat $register_arrivals $macro_arrivals]
+    set register_arrivals [dict values $register_sinks]
+    lassign $sinks earliest earliest_arrival
+    lassign $sinks latest latest_arrival
     set sum 0.0
-    foreach arrival $all_arrivals {
+    foreach {pin_name arrival} $sinks {
       set sum [expr {$sum + $arrival}]
+      if {$arrival < $earliest_arrival} {
+        set earliest $pin_name
+        set earliest_arrival $arrival
+      }
+      if {$arrival > $latest_arrival} {
+        set latest $pin_name
+        set latest_arrival $arrival
+      }
     }
-    set mean_ps [expr {$sum / [llength $all_arrivals] * $ps_per_unit}]
-    set max_ps [expr {[tcl::mathfunc::max {*}$all_arrivals] * $ps_per_unit}]
-    set skew_ps [expr {([tcl::mathfunc::max {*}$register_arrivals] - [tcl::mathfunc::min {*}$register_arrivals]) * $ps_per_unit}]
-    set spread_ps [expr {([tcl::mathfunc::max {*}$all_arrivals] - [tcl::mathfunc::min {*}$all_arrivals]) * $ps_per_unit}]
+    set sink_count [expr {[llength $sinks] / 2}]
+    set mean_ps [expr {$sum / $sink_count * $ps_per_unit}]
+    set max_ps [expr {$latest_arrival * $ps_per_unit}]
+    set skew_ps [expr {($latest_arrival - $earliest_arrival) * $ps_per_unit}]
+    set register_skew_ps [expr {([tcl::mathfunc::max {*}$register_arrivals] - [tcl::mathfunc::min {*}$register_arrivals]) * $ps_per_unit}]
 
     set key ${clock_name}_$corner_key
-    puts "FIGURE registers_$key [llength $register_arrivals]"
-    puts "FIGURE macro_clock_pins_$key [llength $macro_arrivals]"
+    puts "FIGURE registers_$key [expr {[llength $register_sinks] / 2}]"
+    puts "FIGURE macro_clock_pins_$key [expr {[llength $macro_sinks] / 2}]"
     puts [format "FIGURE insertion_mean_%s_ps %.1f" $key $mean_ps]
     puts [format "FIGURE insertion_max_%s_ps %.1f" $key $max_ps]
     puts [format "FIGURE skew_%s_ps %.1f" $key $skew_ps]
-    puts [format "FIGURE spread_with_macros_%s_ps %.1f" $key $spread_ps]
+    puts [format "FIGURE skew_registers_%s_ps %.1f" $key $register_skew_ps]
+    puts [format "note: %s at %s: earliest sink %s at %.1f ps, latest sink %s at %.1f ps" \
+      $clock_name $corner $earliest [expr {$earliest_arrival * $ps_per_unit}] $latest $max_ps]
 
     if {$max_ps > $insertion_limit_ps} {
       puts [format "MISS insertion_max_%s_ps %.1f over %d" $key $max_ps $insertion_limit_ps]
