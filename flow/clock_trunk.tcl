@@ -164,11 +164,11 @@ proc clock_trunk_estimate {spef_in spef_out nets r_scale c_scale} {
     $scaled $r_scale $c_scale [file tail $spef_out]]
 }
 
-proc clock_trunk_route {nets ndr_name min_layer max_layer} {
+proc clock_trunk_route {nets ndr_name min_layer max_layer {width_scale 3}} {
   set block [ord::get_db_block]
   set ndr [$block findNonDefaultRule $ndr_name]
   if {$ndr eq "NULL"} {
-    create_ndr -name $ndr_name -width [list $min_layer *2 $max_layer *2] -spacing *2
+    create_ndr -name $ndr_name -width [list $min_layer *$width_scale $max_layer *$width_scale] -spacing *2
     set ndr [$block findNonDefaultRule $ndr_name]
     if {$ndr eq "NULL"} {
       error "clock_trunk: rule $ndr_name was not made"

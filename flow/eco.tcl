@@ -63,26 +63,10 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_before.spef
 }
 
-# Wide clock trunks (flow/clock_trunk.tcl), where CLOCK_TRUNK_MIN_PS is set:
-# the core_clk tree's inner nets with that much wire delay or more at the
-# slow corner are routed again at twice the width on M6 and M7 (below, with
-# the nets that the repair changes). Until then they are timed on the
-# extraction with half their resistance and 1.1 times their capacitance, so
-# that the balancing and the repair see the clock as it is to be routed. It
-# is off by default: in run trunk_trial_1 (8 ps) it met the clock-tree
-# report's insertion target but left hold at -11.4 ps after routing, since
-# the routed trunk did not arrive as estimated.
-source flow/clock_trunk.tcl
-set trunk_nets {}
+# Where CLOCK_TRUNK_MIN_PS is set, the core_clk trunks were routed wide
+# before the ECO (flow/trunk.tcl), so the extraction above holds them as
+# routed, and the balancing and the repair below time them so.
 set eco_spef $::env(RESULTS_DIR)/5_eco_before.spef
-if {[info exists ::env(CLOCK_TRUNK_MIN_PS)] && $::env(CLOCK_TRUNK_MIN_PS) ne ""} {
-  set trunk_nets [lmap entry [clock_trunk_nets core_clk $::env(CLOCK_TRUNK_MIN_PS)] {lindex $entry 0}]
-  set eco_spef $::env(RESULTS_DIR)/5_eco_trunk.spef
-  clock_trunk_estimate $::env(RESULTS_DIR)/5_eco_before.spef $eco_spef $trunk_nets 0.5 1.1
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $eco_spef
-  }
-}
 
 source flow/clock_vt.tcl
 clock_vt_balance core_clk 66 1
@@ -199,11 +183,6 @@ report_state hold_trim
 # repair reached +0.07 ps of setup slack and the rerouted design -106.6 ps.
 # The placement estimate is made the source for changed nets, and the
 # extracted parasitics are read again over it for every net that stays.
-# Trunk nets, where there are any, take their rule and layers here, after
-# the clock fixes, and keep the scaled extraction.
-if {[llength $trunk_nets]} {
-  set trunk_nets [clock_trunk_route $trunk_nets CLOCK_TRUNK M6 M7]
-}
 estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $eco_spef
@@ -276,11 +255,21 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_eco_
 # not hold: in release_3's first ECO the detailed router routed every net
 # again on top of them (1,256,344 violations at 30% of its first pass) and
 # the session grew past the machine's 47 GB and was stopped.
+# The wide trunks keep their wires, as extracted before the repair, unless
+# the repair changed their pins.
+set kept_trunks 0
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
   }
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$rule getName] eq "CLOCK_TRUNK"} {
+    incr kept_trunks
+    continue
+  }
+  odb::dbWire_destroy [$net getWire]
 }
+utl::info FLW 82 "eco: $kept_trunks trunk nets keep their wires"
 set route_arguments [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
 detailed_route {*}$route_arguments
 if {[check_antennas]} {

@@ -20,13 +20,13 @@ FLOW_SOURCES = $(wildcard rtl/*.sv) flow/config.mk constraints/func.sdc
 FLOORPLAN_SCRIPTS = flow/footprint.tcl scripts/outline.tcl scripts/keepout.tcl \
 	scripts/place_pins.tcl scripts/place_macros.tcl scripts/pdn.tcl
 
-.PHONY: synth floorplan place cts route eco final clean-flow FORCE
+.PHONY: synth floorplan place cts route trunk eco final clean-flow FORCE
 
 # A stage is redone when the content of its own inputs changes, not their
 # dates. Each stage depends on a checksum file that is rewritten only when
 # the checksum differs.
 FLOW_STAMPS = $(FLOW_WORK)/stamps
-flow_stamp = mkdir -p $(FLOW_STAMPS); sha1sum $(1) > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+flow_stamp = mkdir -p $(FLOW_STAMPS); { sha1sum $(1); $(if $(2),echo '$(2)';) } > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(FLOW_STAMPS)/synth.sha1: FORCE
 	@$(call flow_stamp,$(sort $(FLOW_SOURCES)) scripts/scan_replace.tcl flow/scan_replace.tcl)
@@ -45,6 +45,7 @@ floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.odb
 cts: $(FLOW_RESULTS)/4_cts.odb
 route: $(FLOW_RESULTS)/5_route.odb
+trunk: $(ECO_RESULTS)/5_trunk.odb
 eco: $(ECO_RESULTS)/5_route.odb
 final: $(ECO_RESULTS)/6_final.gds
 
@@ -84,15 +85,40 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb
 # then incremental routing. Its results are a flow variant of their own, from
 # which the final report, the GDS and sign-off take the design.
 
+# Wide core_clk trunks (flow/trunk.tcl): where CLOCK_TRUNK_MIN_PS is set, the
+# tree's inner nets with that much wire delay or more at the slow corner are
+# routed again, CLOCK_TRUNK_WIDTH times the minimum width on M6 and M7,
+# before the ECO. The settings go into the stamps, since they change the
+# stages' results as a file would.
+CLOCK_TRUNK_MIN_PS ?=
+CLOCK_TRUNK_WIDTH ?= 3
+TRUNK_SETTINGS = CLOCK_TRUNK_MIN_PS=$(CLOCK_TRUNK_MIN_PS) CLOCK_TRUNK_WIDTH=$(CLOCK_TRUNK_WIDTH)
+ifneq ($(CLOCK_TRUNK_MIN_PS),)
+ECO_INPUT = $(ECO_RESULTS)/5_trunk.odb
+else
+ECO_INPUT = $(FLOW_RESULTS)/5_route.odb
+endif
+
+$(FLOW_STAMPS)/trunk.sha1: FORCE
+	@$(call flow_stamp,flow/trunk.tcl flow/clock_trunk.tcl constraints/func.sdc constraints/flow.sdc,$(TRUNK_SETTINGS))
+
 $(FLOW_STAMPS)/eco.sha1: FORCE
-	@$(call flow_stamp,flow/eco.tcl flow/clock_eco.tcl flow/clock_trunk.tcl flow/clock_vt.tcl flow/hold_trim.tcl constraints/func.sdc constraints/flow.sdc)
+	@$(call flow_stamp,flow/eco.tcl flow/clock_eco.tcl flow/clock_trunk.tcl flow/clock_vt.tcl flow/hold_trim.tcl constraints/func.sdc constraints/flow.sdc,$(TRUNK_SETTINGS))
 
 $(FLOW_STAMPS)/eco_vt.sha1: FORCE
 	@$(call flow_stamp,flow/eco_vt.tcl flow/clock_vt.tcl)
 
-$(ECO_RESULTS)/5_eco_routed.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/eco.sha1
+# The trunk stage's detailed routing runs at eight threads (about 3.3 GB a
+# thread), so that a probe of a few GB fits beside it on the 47 GB machine.
+TRUNK_CORES ?= 8
+
+$(ECO_RESULTS)/5_trunk.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/trunk.sha1
+	$(ORFS) run FLOW_VARIANT=eco RUN_SCRIPT=flow/trunk.tcl RUN_LOG_NAME_STEM=5_3_trunk \
+		TRUNK_INPUT_DB=$(abspath $(FLOW_RESULTS)/5_route.odb) NUM_CORES=$(TRUNK_CORES) $(TRUNK_SETTINGS)
+
+$(ECO_RESULTS)/5_eco_routed.odb: $(ECO_INPUT) $(FLOW_STAMPS)/eco.sha1
 	$(ORFS) run FLOW_VARIANT=eco RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-		ECO_INPUT_DB=$(abspath $(FLOW_RESULTS)/5_route.odb) NUM_CORES=$(ROUTE_CORES)
+		ECO_INPUT_DB=$(abspath $(ECO_INPUT)) NUM_CORES=$(ROUTE_CORES)
 
 # The threshold-voltage step moves no pin and reads the ECO's extraction
 # (5_eco_after.spef), so it is a stage of its own, which can run again

@@ -1,0 +1,72 @@
+# Wide core_clk trunks, routed in detail before the ECO
+#
+# The ECO balances the tree and repairs hold on its own extraction. In run
+# trunk_trial_1 the trunks were widened inside the ECO and timed on a scaled
+# copy of the old extraction until routed; the routed nets then came out
+# between 0.7 and 1.3 times the estimate, net by net, and hold broke at the
+# FIFO register files. Here the trunk nets are routed in detail first, so
+# that the ECO extracts them as they stand.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(TRUNK_INPUT_DB)
+set block [ord::get_db_block]
+
+# Extraction, as in the ECO
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_trunk_before.spef
+source $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_trunk_before.spef
+}
+
+# Trunk nets
+source flow/clock_trunk.tcl
+set trunk_nets [lmap entry [clock_trunk_nets core_clk $::env(CLOCK_TRUNK_MIN_PS)] {lindex $entry 0}]
+set trunk_names [lmap net $trunk_nets {$net getName}]
+
+# Global routes of the trunk
+# Only the trunk nets are made anew, so the incremental global route leaves
+# every other net on its route.
+if {![grt::have_routes]} {
+  error "trunk: the routed database holds no global routes"
+}
+if {[info exists ::env(FASTROUTE_TCL)] && $::env(FASTROUTE_TCL) ne ""} {
+  source $::env(FASTROUTE_TCL)
+}
+global_route -start_incremental
+clock_trunk_route $trunk_nets CLOCK_TRUNK M6 M7 $::env(CLOCK_TRUNK_WIDTH)
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_trunk_congestion.rpt
+
+# Detailed routing
+# Routed with the other nets' wires kept, the trunk nets alone took the
+# router to 3,067,953 violations in its first pass over the old wires, and it
+# crashed (trunk_trial_2). So every net is routed again along its global
+# route, as the ECO does. The ECO keeps the trunks' wires from here.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+set route_arguments [list -output_drc $::env(REPORTS_DIR)/5_trunk_drc.rpt -verbose 1]
+detailed_route {*}$route_arguments
+if {![design_is_routed]} {
+  error "trunk: design has unrouted nets"
+}
+
+# Routed trunk
+foreach name $trunk_names {
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    error "trunk: $name has no wire"
+  }
+  utl::info FLW 113 [format "trunk: %s routed, %.1f um" $name [expr {[$wire getLength] / double([$block getDbUnitsPerMicron])}]]
+}
+
+write_db $::env(RESULTS_DIR)/5_trunk.odb
