@@ -14,18 +14,21 @@
 #   which lowers the latest arrival (and every arrival below a shared cell
 #   alike);
 # - then, from the root down, each cell whose registers all lie early
-#   (its earliest more than SKEW_PS below the latest register of the clock)
-#   takes the next slower flavour (SL to L, L to R), kept only where its own
-#   latest register stays 1 ps or more below the latest of the clock, so that
-#   the insertion delay does not grow, and where no input pin of the cell
-#   goes over 288 ps of slew (90% of the platform's 320) that it was under;
-#   passes repeat until none is slowed.
+#   (its earliest more than SKEW_PS below the latest sink of the clock, at
+#   the slow or at the fast corner) takes the next slower flavour (SL to L,
+#   L to R), kept only where its own latest register stays 1 ps or more
+#   below the latest sink at both corners, so that the insertion delay does
+#   not grow, and where no input pin of the cell goes over 288 ps of slew
+#   (90% of the platform's 320) that it was under; passes repeat until none
+#   is slowed.
 # Tree cells are the drivers of the clock's nets: buffers and clock-gate
 # clones. Cells above a macro clock pin are not slowed: the staging
 # memories' clock arrival is set by the tree step for their read and write
-# paths. Arrivals are the late arrivals at the slow corner, as the clock-tree
-# report reads them; macros count towards the latest arrival only.
-#
+# paths. The macro clock pins are sinks like the registers. In release_5 the
+# balancing judged the slow corner alone and the registers alone, and the
+# clock-tree report read 79.5 ps of register skew at FF and 86.0 ps at SS
+# with the macros.
+
 # Sourced by flow/eco.tcl before its repair, which then repairs the paths that
 # the new arrivals change, and by flow/eco_vt.tcl without SPEED_FIRST on the
 # routed extraction.
@@ -45,25 +48,29 @@ proc clock_vt_flavour {master step} {
   return $stem$next
 }
 
-# The earliest register arrival and the latest sink arrival of a pin list
-proc clock_vt_range {registers macros} {
+# The earliest and latest arrival over a pin list, at the slow corner (late
+# arrivals) and at the fast corner (early arrivals, the least over the
+# corners loaded). The early derate puts the fast corner's early arrivals
+# 0.95 / 1.05 below its late ones, which the clock-tree report reads, so a
+# gap between them stands for 1.05 / 0.95 times as much there.
+set ::clock_vt_fast_scale [expr {1.05 / 0.95}]
+proc clock_vt_range {pins} {
   set early 1e30
   set late -1e30
-  foreach pin $registers {
+  set early_fast 1e30
+  set late_fast -1e30
+  foreach pin $pins {
     set arrival [get_property $pin arrival_max_rise]
-    if {![string is double -strict $arrival]} {
+    set arrival_fast [get_property $pin arrival_min_rise]
+    if {![string is double -strict $arrival] || ![string is double -strict $arrival_fast]} {
       error "clock_vt: no clock arrival at [get_full_name $pin]"
     }
     set early [expr {min($early, $arrival)}]
     set late [expr {max($late, $arrival)}]
+    set early_fast [expr {min($early_fast, $arrival_fast * $::clock_vt_fast_scale)}]
+    set late_fast [expr {max($late_fast, $arrival_fast * $::clock_vt_fast_scale)}]
   }
-  foreach pin $macros {
-    set arrival [get_property $pin arrival_max_rise]
-    if {[string is double -strict $arrival]} {
-      set late [expr {max($late, $arrival)}]
-    }
-  }
-  return [list $early $late]
+  return [list $early $late $early_fast $late_fast]
 }
 
 # The worst slew, at any corner, at a cell's input pins; a flavour's input
@@ -173,9 +180,10 @@ proc clock_vt_balance {clock_name skew_ps speed_first {slew_limit_ps 288}} {
       lappend free $name
     }
   }
-  lassign [clock_vt_range $all_registers $all_macros] early late
-  utl::info FLW 100 [format "clock_vt: %s tree of %d cells (%d above no macro), %d registers, %d macro clock pins, arrivals %.1f to %.1f ps" \
-    $clock_name [dict size $cells] [llength $free] [llength $all_registers] [llength $all_macros] $early $late]
+  set all_sinks [concat $all_registers $all_macros]
+  lassign [clock_vt_range $all_sinks] early late early_fast late_fast
+  utl::info FLW 100 [format "clock_vt: %s tree of %d cells (%d above no macro), %d registers, %d macro clock pins, arrivals %.1f to %.1f ps (fast corner %.1f to %.1f ps)" \
+    $clock_name [dict size $cells] [llength $free] [llength $all_registers] [llength $all_macros] $early $late $early_fast $late_fast]
 
   set sped 0
   if {$speed_first} {
@@ -187,22 +195,27 @@ proc clock_vt_balance {clock_name skew_ps speed_first {slew_limit_ps 288}} {
         incr sped
       }
     }
-    lassign [clock_vt_range $all_registers $all_macros] early late
-    utl::info FLW 101 [format "clock_vt: %d cells to the fastest flavour, arrivals %.1f to %.1f ps" $sped $early $late]
+    lassign [clock_vt_range $all_sinks] early late early_fast late_fast
+    utl::info FLW 101 [format "clock_vt: %d cells to the fastest flavour, arrivals %.1f to %.1f ps (fast corner %.1f to %.1f ps)" \
+      $sped $early $late $early_fast $late_fast]
   }
 
   set slowed 0
   for {set pass 1} {$pass <= 6} {incr pass} {
-    lassign [clock_vt_range $all_registers $all_macros] early late
+    lassign [clock_vt_range $all_sinks] early late early_fast late_fast
     set floor [expr {$late - $skew_ps}]
+    set floor_fast [expr {$late_fast - $skew_ps}]
     set done 0
     foreach name $free {
       set regs [dict get $under $name]
       if {![llength $regs]} {
         continue
       }
-      lassign [clock_vt_range $regs {}] cell_early cell_late
-      if {$cell_early >= $floor || $cell_late > $late - 2.0} {
+      lassign [clock_vt_range $regs] cell_early cell_late cell_early_fast cell_late_fast
+      if {$cell_early >= $floor && $cell_early_fast >= $floor_fast} {
+        continue
+      }
+      if {$cell_late > $late - 2.0 || $cell_late_fast > $late_fast - 2.0} {
         continue
       }
       set cell [dict get $cells $name]
@@ -213,18 +226,18 @@ proc clock_vt_balance {clock_name skew_ps speed_first {slew_limit_ps 288}} {
       }
       set slew_before [clock_vt_input_slew $cell]
       replace_cell $cell [lindex [get_lib_cells */$twin] 0]
-      lassign [clock_vt_range $regs {}] new_early new_late
+      lassign [clock_vt_range $regs] new_early new_late new_early_fast new_late_fast
       set slew_after [clock_vt_input_slew $cell]
-      if {$new_late > $late - 1.0 || ($slew_after > $slew_limit_ps && $slew_after > $slew_before)} {
+      if {$new_late > $late - 1.0 || $new_late_fast > $late_fast - 1.0 || ($slew_after > $slew_limit_ps && $slew_after > $slew_before)} {
         replace_cell $cell [lindex [get_lib_cells */$master] 0]
         continue
       }
       incr done
     }
     incr slowed $done
-    lassign [clock_vt_range $all_registers $all_macros] early late
-    utl::info FLW 102 [format "clock_vt: pass %d, %d cells slowed, register arrivals %.1f to %.1f ps (%.1f ps of skew)" \
-      $pass $done $early $late [expr {$late - $early}]]
+    lassign [clock_vt_range $all_sinks] early late early_fast late_fast
+    utl::info FLW 102 [format "clock_vt: pass %d, %d cells slowed, sink arrivals %.1f to %.1f ps (%.1f ps of skew), fast corner %.1f to %.1f ps (%.1f ps)" \
+      $pass $done $early $late [expr {$late - $early}] $early_fast $late_fast [expr {$late_fast - $early_fast}]]
     if {!$done} {
       break
     }
