@@ -8,7 +8,7 @@ export TMPDIR := /tmp
 
 DESIGN_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: all lint bench mutants coverage early check-floorplan ci ci-flow signoff lock
+.PHONY: all lint bench mutants coverage early check-floorplan ci ci-flow signoff lock layout-picture
 
 all: lint bench
 
@@ -51,6 +51,10 @@ signoff: final
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff/tailwind_rve; verdict=$$?; \
 	$(MAKE) -k checks; checks=$$?; \
 	exit $$((verdict | checks))
+
+# the README's floorplan picture, from the final database without fill
+layout-picture: final
+	openroad -python -exit scripts/layout_floorplan.py $(ECO_RESULTS)/6_final.odb doc/layout_release_5.png
 
 # the placed design and the flow's settings against the floorplan plan
 check-floorplan: place

@@ -656,23 +656,51 @@ Each clone's SE pin joins a buffer tree of its own, built by location from
 the scan_en port buffer, with at most 16 gates on a leaf buffer.
 
 Each macro clock pin gets its own buffer beside it, of the nearest leaf
-buffer's size and fed from that leaf's input net. The SRAM inputs need 50 ps
-of hold, and this tap clocks the staging SRAMs about 90 ps after their
-writers at FF, which costs hold buffers on every data bit. Taps chosen by
-arrival were tried and widened the core spread from 152 to 231 ps, so the
-nearest leaf stays.
+buffer's size and fed from that leaf's input net. Taps chosen by arrival were
+tried and widened the core spread from 152 to 231 ps, so the nearest leaf
+stays. The SRAM inputs need 50 ps of hold. No macro is clocked late on
+purpose, and the macro clock pins count in their domain's skew like the
+registers. In release_5 the four TX and four RX staging SRAMs were clocked at
+205 to 222 ps at FF, at or a little before the registers that write them,
+and the earliest core_clk sink at SS was a read FIFO's read clock at
+276.8 ps, 8.6 ps before the earliest register.
 
 In shift mode the three roots are delayed towards the latest tree's mean
 arrival at the slow corner, up to a mean of 300 ps. Hold repair after the
 tree makes one sweep over the failing endpoints in both modes, and the ECO
 stage repairs what remains with extracted parasitics.
 
-This structure still misses the limits. full_pass_1's core tree read 453 ps
-of insertion and 130 ps of skew at SS in the placement estimate (421 and 130
-extracted after routing), and host_clk 378 and 89. The core path has the
-trunk from the west-edge pin (about 95 ps at SS), four levels of the
-builder's tree and the clone. Figures and the trials behind them are in the
-record of run clock_tree_2.
+After routing, the ECO finishes the trees on extracted parasitics. Every
+core_clk tree cell is set to SLVT, and then each branch whose registers all
+arrive early is slowed by one threshold flavour at a time. A leaf buffer
+whose loads lie in two groups more than 40 um apart is split, and a core_clk
+port register that arrives more than 45 ps before the mean gets a delay
+buffer of its own. Release 1.0 (run release_5), whose balancing judged the
+registers at SS alone, reached these figures on the sign-off parasitics,
+with the skew taken over every sink. The balancing now judges SS and FF and
+takes the macro clock pins as sinks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Insertion, SS / TT / FF (ps)
+     - Skew, SS / TT / FF (ps)
+   * - ``core_clk``
+     - 362.7 / 302.9 / 273.5
+     - 86.0 / 76.8 / 79.5
+   * - ``host_clk``
+     - 330.4 / 270.6 / 237.8
+     - 74.6 / 64.5 / 60.0
+   * - ``ring_clk``
+     - 315.3 / 234.9 / 188.0
+     - 9.9 / 6.3 / 5.8
+
+``core_clk`` still misses both limits at SS. Its latest register stands at
+x = 16 um beside the west pin, but its clock runs to the tree's centre at
+x = 145 um and back, through seven cells (244 ps) and 111 ps of wire. The
+trunk trials route the tree's long inner nets again, wide, on M6 and M7, to
+cut that wire; their figures are in their run records.
 
 Scan
 ----
@@ -1061,29 +1089,31 @@ database this took the registers' arrivals at SS from 279.6 to 400.7 ps
 to 283.7 to 360.8 ps; the earliest registers' branches then stood at R,
 the slowest flavour, which bounds what the method reaches.
 
-Before that balancing the ECO can widen the core_clk tree's trunk, where
-``CLOCK_TRUNK_MIN_PS`` is set (it is not by default). The tree
-starts at the west pin and is balanced from the middle of the die, so the
+Before the ECO, a stage of its own (``make trunk``) can widen the core_clk
+tree's trunk, where ``CLOCK_TRUNK_MIN_PS`` is set (it is not by default). The
+tree starts at the west pin and is balanced from the middle of the die, so the
 latest registers of run release_5, near the west edge, were reached over
 about 320 um of trunk with 111 ps of wire delay at SS, 43 ps of it on one
 net of eight leaf buffers routed on M4 and M5 at the minimum width. The
 tree's inner nets (every load a buffer or an inverter) with 8 ps or more of
 wire delay at the slow corner, 30 of 42 in release_5's routed database, are
-made anew with twice the width on M6 and M7 and twice the spacing, and the
-global router's layer range for clock nets that clock no register is set to
-M6 and M7, so that the ECO routes them there. Until they are routed they are
-timed on the extraction with half their resistance and 1.1 times their
-capacitance. On release_5's routed database that estimate took the balanced
-register arrivals at SS from 283.3 to 360.2 ps to 259.9 to 325.9 ps. The
-wider rule stays on M6 and M7, since M2 to M7 take rectangles only and a
-trial with twice the width on every layer left the ECO's detailed routing
-with hundreds of rect-only violations on M4 and M5. In run trunk_trial_1 the
-step met the clock-tree report's insertion target at every corner (core_clk
-341.9 ps at SS), but the routed trunk did not arrive as estimated (five of
-the nets became slower), hold missed by 11.37 ps at FF at the FIFO register
-files' inputs, and the deck bars a width of an even multiple of the minimum
-on M6 and M7 (M6.W.3, M7.W.3). The next form routes the trunk at three times
-the width before the hold repair.
+made anew with ``CLOCK_TRUNK_WIDTH`` times the minimum width on M6 and M7
+(three by default) and twice the spacing, and the global router's layer range
+for clock nets that clock no register is set to M6 and M7. The design is then
+routed again in detail, the ECO extracts it with the wide trunk in place,
+balances and repairs on that extraction, and keeps the trunk's wires when it
+routes the other nets again.
+
+The width is an odd multiple because the deck bars even multiples of the
+minimum width on M6 and M7 (M6.W.3, M7.W.3), and the wider rule stays on M6
+and M7 because M2 to M7 take rectangles only: a trial with twice the width
+on every layer left the ECO's detailed routing with hundreds of rect-only
+violations on M4 and M5. In run trunk_trial_1 the trunk was widened inside
+the ECO at twice the width and timed on a scaled copy of the old extraction
+until routed. It met the clock-tree report's insertion target at every
+corner (core_clk 341.9 ps at SS), but the routed nets came out between 0.7
+and 1.3 times the estimate, hold missed by 11.37 ps at FF at the FIFO
+register files' inputs, and the width failed M6.W.3 and M7.W.3.
 
 IR drop
 -------

@@ -7,50 +7,62 @@ fetches transmit messages in 512-byte chunks through 16 KB of staging and sends 
 lands incoming puts in posted host buffers. Configuration arrives over a 32-bit register ring at 200 MHz. The block
 is `tailwind_rve`, one flat hard block on ASAP7 with 22 SRAM macros, built with OpenROAD-flow-scripts.
 
-![Routed layout](doc/layout_routed.png)
+![Floorplan of release 1.0](doc/layout_release_5.png)
 
-The picture is the routed design of run `release_5` (run record release_5, commit 3622ac1, RTL 145416c), drawn from
-its GDS with fill by `scripts/layout_picture.py` with the signal layers up to M4: the twelve FIFO register files in a
-row under the AXI pins, the TX and RX staging pairs, the message table and chunk-state macro at the west, and the
-keep-out in the north-east corner.
+The picture is release 1.0's routed design (run `release_5`, commit 3622ac1, RTL 145416c), drawn without fill from its
+final database by `make layout-picture` (`scripts/layout_floorplan.py`): the twelve FIFO register files in a row
+under the AXI pins, the TX and RX staging banks, the message table and chunk-state macro at the west, the keep-out in
+the north-east corner, the pins of each interface on their edge, and the routed core_clk tree from the west pin, its
+first four levels drawn dark.
 
 ## Status
 
-The last whole run is `release_5` (run record release_5): `make route` and then `make signoff SIGNOFF_FLAGS=--record`
-in a fresh clone into an empty build folder, every stage from the files of commit 3622ac1 (RTL 145416c). Its first
-sign-off run met every sign-off limit: setup +10.42 ps and hold +9.07 ps over both modes and all corners, port skew,
-clock-pin slew, slew and capacitance, IR drop, DRC and LVS all pass. It still read **SIGNOFF FAIL**, because three
-rows of `signoff/pending` (hold, slew, port skew) had nothing left under them, which the command counts as a failure.
-Commit 81e3004 removed them, and `make signoff SIGNOFF_FLAGS=--record` was run again in the same clone; no flow stage
-was redone. That second sign-off run gave **SIGNOFF PASS** (28 checks passed; not applicable: frozen, antenna, rebuilt, levels,
-faults, record), so the design is signed off at commit 81e3004 in both modes at every corner. `runs/signoff.csv`
+Release 1.0 is commit 81e3004, built by run `release_5` (run record release_5): `make route` and then
+`make signoff SIGNOFF_FLAGS=--record` in a fresh clone into an empty build folder, every stage from the files of commit
+3622ac1 (RTL 145416c). On that build the sign-off command gave **SIGNOFF PASS** (28 checks passed; not applicable:
+frozen, antenna, rebuilt, levels, faults, record), and `signoff run signoff/tailwind_rve.toml --release` gave
+**SIGNOFF PASS** with 29 (`runs/release_5/release_summary.txt`). Setup +10.42 ps and hold +9.07 ps over both modes
+and all corners, port skew, clock-pin slew, slew and capacitance, IR drop, DRC and LVS all pass. `runs/signoff.csv`
 holds that run's figures.
+
+The project's own scripts are part of sign-off too, and on release 1.0 one of them fails. The clock-tree report
+(`scripts/clock_tree_report.tcl`) reads core_clk's worst insertion at SS as 362.7 ps against 350, and, now that it
+counts the macro clock pins as sinks, core_clk's skew at SS as 86.0 ps against 80 (77.3 ps over the registers alone).
+Both are met at TT and FF, and both stand in `signoff/pending` with their figures, cause and attempts. So `make
+signoff` on release 1.0 ends with SIGNOFF PASS from the command and exits 2 on the clock-tree report. The other own
+checks pass (hold buffers, SLVT share, utilization, reset, scan shift).
+
+To build release 1.0 from a clone, check out its commit and run the whole flow:
+
+    git checkout 81e3004
+    make signoff NUM_CORES=8 SIGNOFF_CORES=12
+
+The commit carries the tag `v1.0` where tags were fetched; a clone of the branch alone has no tag, so the commit is
+the name to use. Detailed routing and the ECO's routing peaked at 45.3 GB on 12 threads in release_5, so the
+machine needs about 48 GB.
 
 What release_5 closed against `eco_trial_2` and `release_4`:
 
 - Hold at FF and TT on the AXI read-data inputs: the ECO now reads the constraints after its extraction, so that the
   port budgets count from the same reference register that sign-off chooses (`flow/eco.tcl`).
-- core_clk skew: 77.3 / 76.8 / 79.5 ps at SS / TT / FF against 80 (121.2 / 100.9 / 94.3 in eco_trial_2). The ECO
-  gives the core tree's cells threshold voltages by arrival (`flow/clock_vt.tcl`); core_clk port skew followed.
+- core_clk register skew: 77.3 / 76.8 / 79.5 ps at SS / TT / FF against 80 (121.2 / 100.9 / 94.3 in eco_trial_2). The
+  ECO gives the core tree's cells threshold voltages by arrival (`flow/clock_vt.tcl`); core_clk port skew followed.
 - Slew: no pin over the limit (19 in eco_trial_2); hold buffers are sized against slew as well as hold.
 - Hold buffers 9.31% of the standard-cell area (9.81% in eco_trial_2), SLVT 5.44% of cells.
 
-What is open, in `signoff/pending` with its figure, cause and attempts:
+The clock-tree misses need a faster path from the west clock pin to the registers beside it. The latest register
+sits at x = 16 um, and its clock crosses to the tree's centre at x = 145 um and back, through seven cells (244 ps) and
+111 ps of wire. Run `trunk_trial_1` (run record trunk_trial_1, commit 3e45aa1) routed the tree's 30 longest inner nets
+again at twice the width on M6 and M7 in the ECO. The clock-tree report then passed at every corner (core_clk 341.9 ps
+at SS, 70.2 ps of skew over every sink), but the run read SIGNOFF FAIL, with hold -11.37 ps at FF at the FIFO
+register files' inputs and 90 DRC markers of a rule that bars even multiples of the minimum width on M6 and M7. The
+wide trunk is now a flow stage of its own, routed before the ECO at three times the width, behind `CLOCK_TRUNK_MIN_PS`,
+which is unset by default. The ECO's balancing now also judges the fast corner and counts the macro clock pins as
+sinks, so the flow on main no longer builds release 1.0's design; release 1.0 is built from its commit as above.
 
-- core_clk's worst insertion at SS, 362.7 ps against 350 (met at TT and FF), a target of the project's clock-tree
-  report, not of the sign-off command. With every tree cell at the fastest threshold voltage the tree still reaches
-  about 360 ps, so it needs a shallower tree at the tree step. Run `trunk_trial_1` (run record trunk_trial_1, commit
-  3e45aa1) routed the tree's 30 longest inner nets again at twice the width on M6 and M7 in the ECO: the clock-tree
-  report then passed at every corner (core_clk 341.9 ps at SS), but the run read SIGNOFF FAIL, with hold -11.37 ps at
-  FF at the FIFO register files' inputs and 90 DRC markers of a rule that bars even multiples of the minimum width on
-  M6 and M7. The step is in the flow behind `CLOCK_TRUNK_MIN_PS`, unset by default, so `make` still builds release
-  1.0's design.
-
-This is one flat level, so the sign-off run's timing is the flat timing. Release 1.0 is commit 81e3004, tagged `v1.0`: `signoff run signoff/tailwind_rve.toml --release` on release_5's build
-(the same clone, after the second sign-off run) gave **SIGNOFF PASS**, 29 checks passed, the `record` check among them
-(`runs/release_5/release_summary.txt`). The views of `make views` from that build read back in full
-(`runs/release_5/views_readback.txt`), and `make views-selftest` on it showed both read-backs failing on their broken
-views (`runs/release_5/views_selftest.txt`).
+This is one flat level, so the sign-off run's timing is the flat timing. The views of `make views` from release_5's
+build read back in full (`runs/release_5/views_readback.txt`), and `make views-selftest` on it showed both read-backs
+failing on their broken views (`runs/release_5/views_selftest.txt`).
 
 ## RTL freeze
 
@@ -119,6 +131,7 @@ floorplan check. Other targets:
 | `make views` | the hand-off views from the routed database and the sign-off run, each read back |
 | `make exception-counts` | the exceptions of each mode, counted by query on the routed database |
 | `make check-floorplan` | the placed design against the floorplan plan |
+| `make layout-picture` | the floorplan picture above, from the final database |
 | `make checks-selftest` | each of the project's own measurement scripts on its own bad input |
 | `make signoff` | the flow to GDS, the whole sign-off run and the project's own scripts |
 
