@@ -255,21 +255,16 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_eco_
 # not hold: in release_3's first ECO the detailed router routed every net
 # again on top of them (1,256,344 violations at 30% of its first pass) and
 # the session grew past the machine's 47 GB and was stopped.
-# The wide trunks keep their wires, as extracted before the repair, unless
-# the repair changed their pins.
-set kept_trunks 0
+# The wide trunks are routed again too, along the global routes and with the
+# rule that they had when the ECO extracted them. Wires kept from the
+# database do not hold in this router: with every wire kept, the trunk
+# stage's first try reached 3,067,953 violations in the first pass and
+# crashed (trunk_trial_2).
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-    continue
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL" && [$rule getName] eq "CLOCK_TRUNK"} {
-    incr kept_trunks
-    continue
-  }
-  odb::dbWire_destroy [$net getWire]
 }
-utl::info FLW 82 "eco: $kept_trunks trunk nets keep their wires"
 set route_arguments [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
 detailed_route {*}$route_arguments
 if {[check_antennas]} {

@@ -108,8 +108,9 @@ $(FLOW_STAMPS)/eco.sha1: FORCE
 $(FLOW_STAMPS)/eco_vt.sha1: FORCE
 	@$(call flow_stamp,flow/eco_vt.tcl flow/clock_vt.tcl)
 
-# The trunk stage's detailed routing runs at eight threads (about 3.3 GB a
-# thread), so that a probe of a few GB fits beside it on the 47 GB machine.
+# The trunk stage's detailed routing runs at eight threads (39.3 GB at its
+# peak in trunk_trial_2), so that a probe of a few GB fits beside it on the
+# 47 GB machine.
 TRUNK_CORES ?= 8
 
 $(ECO_RESULTS)/5_trunk.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/trunk.sha1
