@@ -47,7 +47,7 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_trun
 # Routed with the other nets' wires kept, the trunk nets alone took the
 # router to 3,067,953 violations in its first pass over the old wires, and it
 # crashed (trunk_trial_2). So every net is routed again along its global
-# route, as the ECO does. The ECO keeps the trunks' wires from here.
+# route, as the ECO does.
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -59,14 +59,14 @@ if {![design_is_routed]} {
   error "trunk: design has unrouted nets"
 }
 
+write_db $::env(RESULTS_DIR)/5_trunk.odb
+
 # Routed trunk
 foreach name $trunk_names {
   set net [$block findNet $name]
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
+  if {[$net getWire] eq "NULL"} {
     error "trunk: $name has no wire"
   }
-  utl::info FLW 113 [format "trunk: %s routed, %.1f um" $name [expr {[$wire getLength] / double([$block getDbUnitsPerMicron])}]]
+  set rule [$net getNonDefaultRule]
+  utl::info FLW 113 "trunk: $name routed with rule [expr {$rule eq "NULL" ? "none" : [$rule getName]}]"
 }
-
-write_db $::env(RESULTS_DIR)/5_trunk.odb
