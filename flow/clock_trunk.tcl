@@ -1,4 +1,4 @@
-# Wide clock trunks on M6 and M7, routed again in the ECO
+# Wide clock trunks on M6 and M7, routed by the trunk stage (flow/trunk.tcl)
 #
 # The core_clk tree starts at the west pin and is balanced from the middle
 # of the die, so a register near the west edge is reached over about 320 um
@@ -8,36 +8,28 @@
 # level-5 net of 8 leaf buffers routed on M4 and M5 (108 and 90 um), at the
 # minimum width of the tree's rule (double spacing only). The tree's inner
 # nets, those whose every load is a buffer or inverter, carry little
-# capacitance besides their wire and are few (116 in release_5), so they are
-# given twice the width on M6 and M7, whose resistance at the minimum width
-# is 11.9 and 12.5 ohm/um against 20.3 and 19.3 on M4 and M5 (the
-# platform's layer values). A trial on release_5's extraction, with the
-# resistance of the 31 inner nets of 8 ps or more of wire delay scaled by
-# 0.6 (capacitance by 1.1), put the latest register at 339.1 ps and the
-# skew at 70.0 ps; scaled by 0.4, 328.0 ps and 71.8 ps.
+# capacitance besides their wire and are few, so they are widened on M6 and
+# M7, whose resistance at the minimum width is 11.9 and 12.5 ohm/um against
+# 20.3 and 19.3 on M4 and M5 (the platform's layer values).
 #
 # The rule widens M6 and M7 only. M2 to M7 take rectangles only
-# (LEF58_RECTONLY in the kit's technology file). With twice the width on
-# every layer, the ECO's detailed routing in the first try of run
-# trunk_trial_1 stood at 947 violations after 10 iterations (819 of them
-# rect-only on M5, 102 on M4, none on M6), against 96 after 4 in release_5,
-# and was stopped; the broken shapes most likely lie where a wide segment
-# meets a minimum-width one, such as a via's landing below the trunk.
+# (LEF58_RECTONLY in the kit's technology file), and with twice the width on
+# every layer the ECO's detailed routing in run trunk_trial_1 stood at 947
+# violations after 10 iterations, 819 of them rect-only on M5. The width is
+# an odd multiple of the minimum, since the deck bars even multiples on M6
+# and M7 (M6.W.3, M7.W.3, 90 markers at twice the width in trunk_trial_1).
 #
 # clock_trunk_nets CLOCK MIN_WIRE_PS: the inner nets of the clock's tree
 #   whose wire delay (latest load arrival less the driver's arrival, late
 #   arrivals at the slow corner) is MIN_WIRE_PS or more, as {db_net ps} pairs.
-# clock_trunk_estimate IN OUT NETS R_SCALE C_SCALE: a copy of the SPEF IN in
-#   which those nets' resistances and capacitances are scaled, so that the
-#   repair before routing times them as they are to be routed; errors unless
-#   every net is found.
-# clock_trunk_route NETS NDR MIN_LAYER MAX_LAYER: the nets get the rule NDR
-#   (made where missing: twice the width on MIN_LAYER and MAX_LAYER, the
-#   minimum width below them, twice the spacing on every layer), the
-#   global router's layer range for inner clock nets is set (the router
-#   applies it to clock nets that clock no register), and each net is made
-#   anew under its name, so that incremental global routing routes it again;
-#   returns the new nets. Called after global_route -start_incremental.
+# clock_trunk_route NETS NDR MIN_LAYER MAX_LAYER ?WIDTH_SCALE?: the nets get
+#   the rule NDR (made where missing: WIDTH_SCALE times the minimum width on
+#   MIN_LAYER and MAX_LAYER, three by default, the minimum width below them,
+#   twice the spacing on every layer), the global router's layer range for
+#   inner clock nets is set (the router applies it to clock nets that clock
+#   no register), and each net is made anew under its name, so that
+#   incremental global routing routes it again; returns the new nets. Called
+#   after global_route -start_incremental.
 
 proc clock_trunk_pin {iterm} {
   # (a database name escapes the brackets, so it serves as a pattern)
@@ -96,72 +88,6 @@ proc clock_trunk_nets {clock_name min_wire_ps} {
   utl::info FLW 110 [format "clock_trunk: %s has %d inner nets, %d with %.0f ps or more of wire delay" \
     $clock_name $inner [llength $found] $min_wire_ps]
   return $found
-}
-
-proc clock_trunk_estimate {spef_in spef_out nets r_scale c_scale} {
-  set wanted [dict create]
-  foreach net $nets {
-    dict set wanted [$net getName] 1
-  }
-  set ids [dict create]
-  set in [open $spef_in r]
-  set out [open $spef_out w]
-  fconfigure $in -buffersize 1048576
-  fconfigure $out -buffersize 1048576
-  set section header
-  set scaled 0
-  set current 0
-  while {[gets $in line] >= 0} {
-    set first [string index $line 0]
-    if {$first eq "*"} {
-      set word [lindex [split $line " "] 0]
-      switch -- $word {
-        *NAME_MAP { set section map }
-        *PORTS { set section ports }
-        *D_NET {
-          set fields [split $line " "]
-          set name [lindex $fields 1]
-          if {[dict exists $ids $name]} {
-            set name [dict get $ids $name]
-          }
-          set current [dict exists $wanted $name]
-          if {$current} {
-            incr scaled
-            dict unset wanted $name
-            set line "*D_NET [lindex $fields 1] [expr {[lindex $fields 2] * $c_scale}]"
-          }
-          set section net
-        }
-        *CAP { set section cap }
-        *RES { set section res }
-        *END { set current 0; set section between }
-        default {
-          if {$section eq "map"} {
-            set fields [split $line " "]
-            if {[dict exists $wanted [lindex $fields 1]]} {
-              dict set ids [lindex $fields 0] [lindex $fields 1]
-            }
-          }
-        }
-      }
-    } elseif {$current && [string is digit -strict $first]} {
-      set fields [split [string trim $line] " "]
-      if {$section eq "cap"} {
-        lset fields end [expr {[lindex $fields end] * $c_scale}]
-      } elseif {$section eq "res"} {
-        lset fields end [expr {[lindex $fields end] * $r_scale}]
-      }
-      set line [join $fields " "]
-    }
-    puts $out $line
-  }
-  close $in
-  close $out
-  if {[dict size $wanted]} {
-    error "clock_trunk: [dict size $wanted] nets not in $spef_in: [dict keys $wanted]"
-  }
-  utl::info FLW 111 [format "clock_trunk: %d nets estimated with %.2f of their resistance and %.2f of their capacitance in %s" \
-    $scaled $r_scale $c_scale [file tail $spef_out]]
 }
 
 proc clock_trunk_route {nets ndr_name min_layer max_layer {width_scale 3}} {
