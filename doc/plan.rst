@@ -1113,7 +1113,13 @@ the ECO at twice the width and timed on a scaled copy of the old extraction
 until routed. It met the clock-tree report's insertion target at every
 corner (core_clk 341.9 ps at SS), but the routed nets came out between 0.7
 and 1.3 times the estimate, hold missed by 11.37 ps at FF at the FIFO
-register files' inputs, and the width failed M6.W.3 and M7.W.3.
+register files' inputs, and the width failed M6.W.3 and M7.W.3. In run
+trunk_trial_2 the trunk stage routed the 30 nets at three times the width.
+27 of them came out faster, but the root net from the west pin, held to M6
+and M7, took a longer route (26.7 to 48.8 ps of wire at SS), and every sink
+lies below it: after the ECO's balancing the latest core_clk sink stood at
+372.6 ps at SS. The root net is to be left out of the rule and the layer
+range.
 
 IR drop
 -------

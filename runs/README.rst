@@ -210,3 +210,13 @@ stage did not produce that figure.
      - 90 DRC markers (M6.W.3, M7.W.3); routing and lvs pass
      - 84,940 (synthesis)
      - 14,732 (sign-off)
+   * - `trunk_trial_2 <trunk_trial_2.rst>`_ (release_5's build; trunk stage from d04cea6, three times the width on M6 and M7; tree-step variants on release_5's placement)
+     - 145416c
+     - ECO balancing (stopped there: core_clk latest sink 372.6 ps at SS after balancing)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 violations (trunk stage, detailed router)
+     - 84,940 (synthesis)
+     - \-

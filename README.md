@@ -60,6 +60,15 @@ wide trunk is now a flow stage of its own, routed before the ECO at three times 
 which is unset by default. The ECO's balancing now also judges the fast corner and counts the macro clock pins as
 sinks, so the flow on main no longer builds release 1.0's design; release 1.0 is built from its commit as above.
 
+Run `trunk_trial_2` (run record trunk_trial_2) is that next form, on release_5's routed database. It missed, judged at
+the ECO's balancing on the extraction of the routed trunk: 27 of the 30 wide nets were faster, but the root net from
+the west pin, held to M6 and M7, took a longer route (26.7 to 48.8 ps of wire delay at SS), and the latest core_clk
+sink stood at 372.6 ps at SS after balancing (360.2 ps in release_5's ECO). The skew over every sink was met there
+(69.6 ps at SS), and the trial was not carried to sign-off. Its record also holds tree-step trials of one gate-tree
+level fewer on release_5's placement: at best they took 9.3 ps off the worst core_clk sink on placement estimates, and
+that variant put 221 clock pins over the 60 ps slew limit at TT, so the tree step is unchanged. The next trial leaves
+the root net out of the wide rule.
+
 This is one flat level, so the sign-off run's timing is the flat timing. The views of `make views` from release_5's
 build read back in full (`runs/release_5/views_readback.txt`), and `make views-selftest` on it showed both read-backs
 failing on their broken views (`runs/release_5/views_selftest.txt`).
@@ -92,7 +101,7 @@ sign-off runs, unless the row says otherwise.
 | Starting utilization | 52% | 51.3% at the floorplan (core less keep-out) | freeze, 10f342d |
 | Setup at SS, 0.63 V, 100 C, 5% OCV | WNS >= 0 | met: +10.42 ps (worst over both modes) | sign-off `slack`, `release_5` |
 | Hold at SS, TT and FF | WNS >= 0 | met in func and shift at SS, TT and FF (worst +9.07 ps) | sign-off `slack`, `release_5` |
-| Skew / insertion per domain, functional mode | 80 ps / 350 ps | skew met by every domain at every corner (core_clk 77.3 / 76.8 / 79.5 ps at SS / TT / FF); insertion missed by core_clk at SS only, 362.7 ps (302.9 at TT, 273.5 at FF); host_clk 74.6 / 330.4 ps and ring_clk 9.9 / 315.3 ps at SS | `clock_tree_report`, `release_5` (sign-off parasitics) |
+| Skew / insertion per domain, functional mode | 80 ps / 350 ps | skew over every sink (registers and macro clock pins) missed by core_clk at SS, 86.0 ps (76.8 / 79.5 ps at TT / FF; 77.3 ps at SS over the registers alone), met by host_clk (74.6 ps) and ring_clk (9.9 ps) at every corner; insertion missed by core_clk at SS only, 362.7 ps (302.9 at TT, 273.5 at FF); host_clk 330.4 ps and ring_clk 315.3 ps at SS | `clock_tree_report`, `release_5` (sign-off parasitics; skew over every sink from the report of commit f884e0b, `runs/release_5/clock_tree_all_sinks.txt`) |
 | Global routing | no overflow, signals on M2 to M7 | 0 overflow (849,624 um); detailed routing and the ECO's routing ended with 0 violations (680,676 um) | `release_5` |
 | Routing, DRC, LVS, antennas | clean | `routing`, `drc` and `lvs` pass; the kit has no antenna rules | sign-off, `release_5` |
 | Clock-domain crossings, structure, equivalence, RTL | every crossing listed and of its scheme | pass | sign-off, `release_5` |
