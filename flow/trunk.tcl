@@ -28,6 +28,18 @@ foreach corner $::env(CORNERS) {
 # Trunk nets
 source flow/clock_trunk.tcl
 set trunk_nets [lmap entry [clock_trunk_nets core_clk $::env(CLOCK_TRUNK_MIN_PS)] {lindex $entry 0}]
+
+# The root net keeps its route
+# Held to M6 and M7 with the wide rule, core_clk_root, from the root buffer at
+# the west pin to the tree's first cell, took a longer route in trunk_trial_2
+# (26.7 to 48.8 ps of wire at SS), and every sink lies below it.
+set wide_nets {}
+foreach net $trunk_nets {
+  if {[$net getName] ne "core_clk_root"} {
+    lappend wide_nets $net
+  }
+}
+set trunk_nets $wide_nets
 set trunk_names [lmap net $trunk_nets {$net getName}]
 
 # Global routes of the trunk

@@ -128,92 +128,34 @@ and no routing after it could bring the insertion under 350 ps. The skew over
 every sink was met at both corners that the balancing judges, which the
 macro pins as sinks made possible. The ECO was stopped after its balancing.
 
+Root net probe
+--------------
+
+To see what the root net costs, the ECO's balancing was run again at SS on
+the trunk stage's extraction in a probe session (``trunk_trial_2/root_probe.tcl``,
+figures in ``trunk_trial_2/root_probe.txt``). As extracted, it gave exactly
+the ECO's figures (all SLVT 372.7 ps, balanced 303.0 to 372.6 ps). With the
+root net's parasitics replaced by release_5's (``trunk_trial_2/root_spef.py``),
+the latest sink fell to 344.4 ps with the tree at SLVT and after balancing
+(274.1 to 344.4 ps, 70.3 ps of skew at SS). This mixes two routes and is an
+estimate, but it says that the other 29 wide nets are worth about 16 ps at
+SS against release_5's ECO, and the root net's new route takes about 28 ps
+back.
+
 What the next trial changes
 ---------------------------
 
-- Leave ``core_clk_root`` out of the wide rule and the M6 to M7 range, or
-  give it its own route: the other 29 nets' gain (the latest register's
-  path lost about 14 ps on its level-5 net alone) is what the trunk is for.
-- Route the trunk nets that the global router stripped of the rule
-  (GRT-0273) with it, or leave them out of the rule as well.
-- Route only the trunk in the trunk stage, with the other wires kept as
-  obstacles, if a way is found that this router holds: the whole route took
-  1 h 41 min at 8 threads.
-
-Depth of the tree
------------------
-
-The question was whether the gate clones and the leaf level can reach their
-sinks in one stage fewer within the 60 ps clock-pin slew, and whether the
-root and trunk buffers suit the wide wire. The probes are in
-``trunk_trial_2/`` (``tree_levels.tcl``, ``gate_groups.tcl``,
-``tree_step.sh``), with their figures in ``trunk_trial_2/tree_depth.txt``.
-
-On release_5's final database with the sign-off parasitics, the latest
-register's clock passes seven cells at SS: the root buffer (25.2 ps), four
-BUFx24 levels (37.2, 27.7, 26.9 and 31.9 ps), the leaf (49.4 ps) and the
-gate clone (ICGx5, 45.4 ps), 243.7 ps of cells and 112.4 ps of wire. 16,904
-core_clk registers are seven cells deep and 378 are eight. The gate-clone
-tree has 73 clusters, so the tree builder needs three H-tree levels; 60 or
-fewer would need two. The register clock pins reach 54.0 ps of slew at TT
-at most (98 pins over 60 ps at SS, which the limit does not judge).
-
-Fewer, larger gate clones (up to 32 registers within 80 um, against 24
-within 40 um) would give about 1,083 gates instead of 1,749 on release_5's
-placement, and the Liberty tables put their worst clock-pin slew at about
-53 ps at TT. On that estimate the gate tree loses one level, about 26 ps at
-SS on the latest register, before the longer wire of the last level is
-counted. Leaves of 36 gates within 90 um would save about 24 ps in the same
-way. A stronger gate (ICGx8DC) is not worth it: its 5.75 fF clock pin loads
-each leaf to about 150 fF, which costs in the leaf what it saves in the
-gate.
-
-Both were then tried at the tree step on release_5's placement, with the
-flow's own tree-step hook cut before its timing repair, and judged by the
-clock-tree report on placement estimates:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Tree step
-     - core_clk worst insertion SS (ps)
-     - Mean SS (ps)
-     - Skew SS, every sink (ps)
-     - Worst clock-pin slew TT (ps)
-     - Gate tree depth
-   * - As committed (24 registers within 40 um)
-     - 447.0
-     - 385.2
-     - 120.9
-     - 47.2
-     - 5
-   * - Clones of up to 32 registers within 80 um
-     - 437.7
-     - 373.9
-     - 116.1
-     - 83.2 (221 pins over 60)
-     - 4
-   * - Leaves of up to 36 gates within 90 um
-     - 443.3
-     - 384.9
-     - 132.7
-     - 47.5
-     - 4
-   * - 32 registers within 60 um, every clone ICGx5
-     - 450.0
-     - 378.8
-     - 126.9
-     - 68.2 (32 pins over 60)
-     - 4
-
-(``trunk_trial_2/tree_variants.txt``, made by ``trunk_trial_2/tree_variants.sh``.)
-Removing a level of the gate tree saves less than the estimate, 9.3 ps on
-the worst sink at best, and the one variant that gains breaks the 60 ps
-clock-pin slew at TT. With clones of 32 registers the latest register came
-down from 447.0 to 429.4 ps, but the write FIFO's clock tap, which hangs on a
-leaf's input net, became the latest sink. None of these is justified as a
-change of the tree step. The wire of the trunk stays the lever that the
-probes point to.
+- The trunk stage now leaves ``core_clk_root`` out of the wide rule and the
+  M6 to M7 range, so that it is routed again along its old global route at
+  the tree's own rule (``flow/trunk.tcl``, not yet run).
+- The five nets whose rule the global router drops (GRT-0273) are routed
+  with the rule by the detailed router but on guides made without it. They
+  are watched in the next run's extraction.
+- The trunk stage routes the whole design again, 1 h 41 min at 8 threads,
+  which a release run would add to its length. The other way that the run
+  record of trunk_trial_1 names, the rule and the layer range given to the
+  inner clock nets at the tree step before global routing, costs no routing
+  of its own, and is the form for a release if the next trial passes.
 
 Not run
 -------

@@ -66,8 +66,9 @@ the west pin, held to M6 and M7, took a longer route (26.7 to 48.8 ps of wire de
 sink stood at 372.6 ps at SS after balancing (360.2 ps in release_5's ECO). The skew over every sink was met there
 (69.6 ps at SS), and the trial was not carried to sign-off. Its record also holds tree-step trials of one gate-tree
 level fewer on release_5's placement: at best they took 9.3 ps off the worst core_clk sink on placement estimates, and
-that variant put 221 clock pins over the 60 ps slew limit at TT, so the tree step is unchanged. The next trial leaves
-the root net out of the wide rule.
+that variant put 221 clock pins over the 60 ps slew limit at TT, so the tree step is unchanged. A probe with the root
+net's parasitics taken from release_5 put the balanced latest sink at 344.4 ps, so the trunk stage now leaves the root
+net out of the wide rule; that form has not been run yet.
 
 This is one flat level, so the sign-off run's timing is the flat timing. The views of `make views` from release_5's
 build read back in full (`runs/release_5/views_readback.txt`), and `make views-selftest` on it showed both read-backs
