@@ -66,12 +66,20 @@ foreach net [$block getNets] {
   }
 }
 set route_arguments [list -output_drc $::env(REPORTS_DIR)/5_trunk_drc.rpt -verbose 1]
+
+# The ECO routes every net again, so this route only has to carry the trunk
+# into the ECO's extraction. CLOCK_TRUNK_ROUTE_ITERATIONS, where set, stops
+# the router after that many passes (converged, it took 1 h 41 min at eight
+# threads in trunk_trial_2, 33,528 violations left after the first pass and
+# 4,351 after the second).
+if {[info exists ::env(CLOCK_TRUNK_ROUTE_ITERATIONS)] && $::env(CLOCK_TRUNK_ROUTE_ITERATIONS) ne ""} {
+  lappend route_arguments -droute_end_iter [expr {$::env(CLOCK_TRUNK_ROUTE_ITERATIONS) - 1}]
+}
 detailed_route {*}$route_arguments
+write_db $::env(RESULTS_DIR)/5_trunk.odb
 if {![design_is_routed]} {
   error "trunk: design has unrouted nets"
 }
-
-write_db $::env(RESULTS_DIR)/5_trunk.odb
 
 # Routed trunk
 foreach name $trunk_names {
