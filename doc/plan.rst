@@ -1118,8 +1118,9 @@ trunk_trial_2 the trunk stage routed the 30 nets at three times the width.
 27 of them came out faster, but the root net from the west pin, held to M6
 and M7, took a longer route (26.7 to 48.8 ps of wire at SS), and every sink
 lies below it: after the ECO's balancing the latest core_clk sink stood at
-372.6 ps at SS. The root net is to be left out of the rule and the layer
-range.
+372.6 ps at SS. The root net is therefore left out of the rule and the
+layer range, and in run trunk_trial_3 the ECO's balancing then put the
+latest core_clk sink at 344.1 ps at SS.
 
 IR drop
 -------

@@ -220,3 +220,13 @@ stage did not produce that figure.
      - 0 violations (trunk stage, detailed router)
      - 84,940 (synthesis)
      - \-
+   * - `trunk_trial_3 <trunk_trial_3.rst>`_ (trunk_trial_2's clone and build; files of 5017204, root net left out, trunk routing capped at two passes)
+     - 145416c
+     - ECO balancing (stopped there: core_clk sinks 277.3 to 344.1 ps at SS after balancing)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 4,350 violations left by the capped trunk stage (the ECO routes again)
+     - 84,940 (synthesis)
+     - \-

@@ -147,7 +147,7 @@ What the next trial changes
 
 - The trunk stage now leaves ``core_clk_root`` out of the wide rule and the
   M6 to M7 range, so that it is routed again along its old global route at
-  the tree's own rule (``flow/trunk.tcl``, not yet run).
+  the tree's own rule (``flow/trunk.tcl``; run trunk_trial_3).
 - The five nets whose rule the global router drops (GRT-0273) are routed
   with the rule by the detailed router but on guides made without it. They
   are watched in the next run's extraction.

@@ -68,7 +68,10 @@ sink stood at 372.6 ps at SS after balancing (360.2 ps in release_5's ECO). The 
 level fewer on release_5's placement: at best they took 9.3 ps off the worst core_clk sink on placement estimates, and
 that variant put 221 clock pins over the 60 ps slew limit at TT, so the tree step is unchanged. A probe with the root
 net's parasitics taken from release_5 put the balanced latest sink at 344.4 ps, so the trunk stage now leaves the root
-net out of the wide rule; that form has not been run yet.
+net out of the wide rule. Run `trunk_trial_3` (run record trunk_trial_3) is that form, with the trunk stage's routing
+cut to two passes: at the ECO's balancing the core_clk sinks stood at 277.3 to 344.1 ps at SS (66.9 ps of skew over
+every sink; 56.8 ps at FF). It was stopped there when the session's time ran out, so its repair, routing, DRC and
+sign-off are still to run.
 
 This is one flat level, so the sign-off run's timing is the flat timing. The views of `make views` from release_5's
 build read back in full (`runs/release_5/views_readback.txt`), and `make views-selftest` on it showed both read-backs
