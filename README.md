@@ -60,7 +60,7 @@ wide trunk is now a flow stage of its own, routed before the ECO at three times 
 which is unset by default. The ECO's balancing now also judges the fast corner and counts the macro clock pins as
 sinks, so the flow on main no longer builds release 1.0's design; release 1.0 is built from its commit as above.
 
-Run `trunk_trial_2` (run record trunk_trial_2) is that next form, on release_5's routed database. It missed, judged at
+Run `trunk_trial_2` (run record trunk_trial_2) is the first run of that stage, on release_5's routed database. It missed, judged at
 the ECO's balancing on the extraction of the routed trunk: 27 of the 30 wide nets were faster, but the root net from
 the west pin, held to M6 and M7, took a longer route (26.7 to 48.8 ps of wire delay at SS), and the latest core_clk
 sink stood at 372.6 ps at SS after balancing (360.2 ps in release_5's ECO). The skew over every sink was met there
@@ -70,7 +70,7 @@ that variant put 221 clock pins over the 60 ps slew limit at TT, so the tree ste
 net's parasitics taken from release_5 put the balanced latest sink at 344.4 ps, so the trunk stage now leaves the root
 net out of the wide rule. Run `trunk_trial_3` (run record trunk_trial_3) is that form, with the trunk stage's routing
 cut to two passes: at the ECO's balancing the core_clk sinks stood at 277.3 to 344.1 ps at SS (66.9 ps of skew over
-every sink; 56.8 ps at FF). It was stopped there when the session's time ran out, so its repair, routing, DRC and
+every sink; 56.8 ps at FF). It was stopped there for lack of time, so its repair, routing, DRC and
 sign-off are still to run.
 
 This is one flat level, so the sign-off run's timing is the flat timing. The views of `make views` from release_5's
