@@ -1089,8 +1089,9 @@ database this took the registers' arrivals at SS from 279.6 to 400.7 ps
 to 283.7 to 360.8 ps; the earliest registers' branches then stood at R,
 the slowest flavour, which bounds what the method reaches.
 
-Before the ECO, a stage of its own (``make trunk``) can widen the core_clk
-tree's trunk, where ``CLOCK_TRUNK_MIN_PS`` is set (it is not by default). The
+Before the ECO, a stage of its own (``make trunk``) widens the core_clk
+tree's trunk, where ``CLOCK_TRUNK_MIN_PS`` is set (8 ps by default; empty
+builds without the stage). The
 tree starts at the west pin and is balanced from the middle of the die, so the
 latest registers of run release_5, near the west edge, were reached over
 about 320 um of trunk with 111 ps of wire delay at SS, 43 ps of it on one
@@ -1100,9 +1101,10 @@ wire delay at the slow corner, 30 of 42 in release_5's routed database, are
 made anew with ``CLOCK_TRUNK_WIDTH`` times the minimum width on M6 and M7
 (three by default) and twice the spacing, and the global router's layer range
 for clock nets that clock no register is set to M6 and M7. The design is then
-routed again in detail, the ECO extracts it with the wide trunk in place,
-balances and repairs on that extraction, and keeps the trunk's wires when it
-routes the other nets again.
+routed again in detail (two passes by default, since the ECO routes every
+net again), the ECO extracts it with the wide trunk in place, balances and
+repairs on that extraction, and then routes every net again, the trunk nets
+along their global routes on M6 and M7 with their wide rule.
 
 The width is an odd multiple because the deck bars even multiples of the
 minimum width on M6 and M7 (M6.W.3, M7.W.3), and the wider rule stays on M6

@@ -89,10 +89,14 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb
 # tree's inner nets with that much wire delay or more at the slow corner are
 # routed again, CLOCK_TRUNK_WIDTH times the minimum width on M6 and M7,
 # before the ECO. The settings go into the stamps, since they change the
-# stages' results as a file would.
-CLOCK_TRUNK_MIN_PS ?=
+# stages' results as a file would. The defaults are those of run
+# trunk_trial_3: nets of 8 ps or more, three times the width, and the
+# trunk stage's detailed routing cut to two passes, since the ECO routes
+# every net again and this route only carries the trunk into the ECO's
+# extraction. Set CLOCK_TRUNK_MIN_PS empty to build without the stage.
+CLOCK_TRUNK_MIN_PS ?= 8
 CLOCK_TRUNK_WIDTH ?= 3
-CLOCK_TRUNK_ROUTE_ITERATIONS ?=
+CLOCK_TRUNK_ROUTE_ITERATIONS ?= 2
 TRUNK_SETTINGS = CLOCK_TRUNK_MIN_PS=$(CLOCK_TRUNK_MIN_PS) CLOCK_TRUNK_WIDTH=$(CLOCK_TRUNK_WIDTH) \
 	CLOCK_TRUNK_ROUTE_ITERATIONS=$(CLOCK_TRUNK_ROUTE_ITERATIONS)
 ifneq ($(CLOCK_TRUNK_MIN_PS),)
@@ -110,10 +114,10 @@ $(FLOW_STAMPS)/eco.sha1: FORCE
 $(FLOW_STAMPS)/eco_vt.sha1: FORCE
 	@$(call flow_stamp,flow/eco_vt.tcl flow/clock_vt.tcl)
 
-# The trunk stage's detailed routing runs at eight threads (39.3 GB at its
-# peak in trunk_trial_2), so that a probe of a few GB fits beside it on the
-# 47 GB machine.
-TRUNK_CORES ?= 8
+# The trunk stage's detailed routing runs at 12 threads, as in trunk_trial_3
+# (42.8 GB at its peak; 39.3 GB at eight threads in trunk_trial_2), so it
+# runs alone on the 47 GB machine. Runs repeat exactly only at a fixed count.
+TRUNK_CORES ?= 12
 
 $(ECO_RESULTS)/5_trunk.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/trunk.sha1
 	$(ORFS) run FLOW_VARIANT=eco RUN_SCRIPT=flow/trunk.tcl RUN_LOG_NAME_STEM=5_3_trunk \

@@ -56,8 +56,9 @@ sits at x = 16 um, and its clock crosses to the tree's centre at x = 145 um and 
 again at twice the width on M6 and M7 in the ECO. The clock-tree report then passed at every corner (core_clk 341.9 ps
 at SS, 70.2 ps of skew over every sink), but the run read SIGNOFF FAIL, with hold -11.37 ps at FF at the FIFO
 register files' inputs and 90 DRC markers of a rule that bars even multiples of the minimum width on M6 and M7. The
-wide trunk is now a flow stage of its own, routed before the ECO at three times the width, behind `CLOCK_TRUNK_MIN_PS`,
-which is unset by default. The ECO's balancing now also judges the fast corner and counts the macro clock pins as
+wide trunk is now a flow stage of its own, routed before the ECO at three times the width (`make trunk`,
+`flow/trunk.tcl`); its settings are those of run `trunk_trial_3` by default (`CLOCK_TRUNK_MIN_PS=8`,
+`CLOCK_TRUNK_ROUTE_ITERATIONS=2`, 12 threads), and `CLOCK_TRUNK_MIN_PS=` on make's command line builds without it. The ECO's balancing now also judges the fast corner and counts the macro clock pins as
 sinks, so the flow on main no longer builds release 1.0's design; release 1.0 is built from its commit as above.
 
 Run `trunk_trial_2` (run record trunk_trial_2) is the first run of that stage, on release_5's routed database. It missed, judged at
