@@ -20,12 +20,12 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/5_eco_routed.odb
+read_db $::env(RESULTS_DIR)/5_eco_slew.odb
 set block [ord::get_db_block]
 
 proc read_extraction {} {
   foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_after.spef
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_slew.spef
   }
 }
 

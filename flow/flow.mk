@@ -127,10 +127,20 @@ $(ECO_RESULTS)/5_eco_routed.odb: $(ECO_INPUT) $(FLOW_STAMPS)/eco.sha1
 	$(ORFS) run FLOW_VARIANT=eco RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 		ECO_INPUT_DB=$(abspath $(ECO_INPUT)) NUM_CORES=$(ROUTE_CORES)
 
-# The threshold-voltage step moves no pin and reads the ECO's extraction
-# (5_eco_after.spef), so it is a stage of its own, which can run again
-# without the ECO's routing.
-$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_eco_routed.odb $(FLOW_STAMPS)/eco_vt.sha1
+# Electrical repair on the ECO's extraction (flow/eco_slew.tcl): where a pin
+# is over a slew or capacitance limit once routed, the nets that the repair
+# changes are routed again; otherwise the database passes unchanged.
+$(FLOW_STAMPS)/eco_slew.sha1: FORCE
+	@$(call flow_stamp,flow/eco_slew.tcl constraints/func.sdc constraints/flow.sdc)
+
+$(ECO_RESULTS)/5_eco_slew.odb: $(ECO_RESULTS)/5_eco_routed.odb $(FLOW_STAMPS)/eco_slew.sha1
+	$(ORFS) run FLOW_VARIANT=eco RUN_SCRIPT=flow/eco_slew.tcl RUN_LOG_NAME_STEM=5_4b_eco_slew \
+		NUM_CORES=$(ROUTE_CORES)
+
+# The threshold-voltage step moves no pin and reads the extraction of the
+# electrical repair (5_eco_slew.spef), so it is a stage of its own, which can
+# run again without the ECO's routing.
+$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_eco_slew.odb $(FLOW_STAMPS)/eco_vt.sha1
 	$(ORFS) run FLOW_VARIANT=eco RUN_SCRIPT=flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_5_eco_vt \
 		NUM_CORES=$(NUM_CORES)
 
