@@ -220,13 +220,13 @@ stage did not produce that figure.
      - 0 violations (trunk stage, detailed router)
      - 84,940 (synthesis)
      - \-
-   * - `trunk_trial_3 <trunk_trial_3.rst>`_ (trunk_trial_2's clone and build; files of 5017204, root net left out, trunk routing capped at two passes)
+   * - `trunk_trial_3 <trunk_trial_3.rst>`_ (trunk_trial_2's clone and build; trunk stage from 5017204, root net left out, trunk routing capped at two passes; ECO to sign-off from 62af96c)
      - 145416c
-     - ECO balancing (stopped there: core_clk sinks 277.3 to 344.1 ps at SS after balancing)
-     - \-
-     - \-
-     - \-
-     - \-
-     - 4,350 violations left by the capped trunk stage (the ECO routes again)
+     - sign-off (SIGNOFF FAIL, 28 checks passed; electrical failed on slew, 20 to 26 pins of one net; every own script passed, core_clk 341.6 ps and 69.1 ps at SS)
+     - +11.01 (sign-off)
+     - 0 (sign-off)
+     - +8.23 (sign-off, both modes)
+     - 0
+     - 0 (routing, drc and lvs pass)
      - 84,940 (synthesis)
-     - \-
+     - 14,769 (sign-off)

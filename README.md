@@ -70,9 +70,13 @@ level fewer on release_5's placement: at best they took 9.3 ps off the worst cor
 that variant put 221 clock pins over the 60 ps slew limit at TT, so the tree step is unchanged. A probe with the root
 net's parasitics taken from release_5 put the balanced latest sink at 344.4 ps, so the trunk stage now leaves the root
 net out of the wide rule. Run `trunk_trial_3` (run record trunk_trial_3) is that form, with the trunk stage's routing
-cut to two passes: at the ECO's balancing the core_clk sinks stood at 277.3 to 344.1 ps at SS (66.9 ps of skew over
-every sink; 56.8 ps at FF). It was stopped there for lack of time, so its repair, routing, DRC and
-sign-off are still to run.
+cut to two passes, carried through the ECO to sign-off. The clock-tree report passed at every corner for the first
+time in a run that also met setup and hold: core_clk 341.6 / 283.2 / 255.0 ps of insertion and 69.1 / 61.2 / 64.1 ps
+of skew over every sink at SS / TT / FF, setup +11.01 ps, hold +8.23 ps, and every own script passed (hold buffers
+9.14%). The sign-off `drc` check, run alone on its GDS first, passed with the wide trunk in 73 of its 116 windows. But
+the command gave SIGNOFF FAIL on slew: 20 to 26 pins of one net that the ECO's own repair had made and judged on
+placement estimates (225 ps there) stood at 337 ps at SS against 320 once routed. A stage after the ECO now repairs
+slew and capacitance on the routed extraction and routes only the nets it changes (`flow/eco_slew.tcl`).
 
 This is one flat level, so the sign-off run's timing is the flat timing. The views of `make views` from release_5's
 build read back in full (`runs/release_5/views_readback.txt`), and `make views-selftest` on it showed both read-backs
