@@ -9,9 +9,10 @@
 # FF), against the 320 ps limit, so the sign-off electrical check failed on
 # 20 to 26 pins. This stage reads the routed database with its extraction,
 # and where a pin is over a limit it repairs on the extracted parasitics,
-# places the new cells with every other cell locked, routes the changed nets
-# again (the other nets keep their wires), and extracts again. Where nothing
-# is over a limit it writes the database and the extraction unchanged.
+# places the new cells with every other cell locked, gives the changed nets
+# new global routes, routes every net again in detail and extracts again.
+# Where nothing is over a limit it writes the database and the extraction
+# unchanged.
 #
 # Reads 5_eco_routed.odb and 5_eco_after.spef; writes 5_eco_slew.odb and
 # 5_eco_slew.spef, which the threshold-voltage step reads.
@@ -119,7 +120,7 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# The changed nets lose their wires and get new global routes
+# The changed nets get new global routes
 set changed {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
@@ -135,6 +136,16 @@ foreach net [$block getNets] {
 }
 utl::info FLW 111 "eco_slew: [llength $changed] nets changed: [lrange $changed 0 19]"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_eco_slew_congestion.rpt
+
+# Every net is then routed again in detail along its global route, as in the
+# ECO. With the other nets' wires kept, the detailed router stopped at 70% of
+# its first pass on trunk_trial_3's database (DRT-1231: a scan-enable pin of
+# a register that no change touched had no access point left).
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_slew_drc.rpt -verbose 1
 if {![design_is_routed]} {
   error "eco_slew: design has unrouted nets"
