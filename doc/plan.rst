@@ -1067,7 +1067,13 @@ hold and keeps its net's slew under 90% of the limit, and repairs slew, setup
 and hold in both modes at the slow and fast corners. It gives new global
 routes to the nets it changed, keeps those of every other net (a change of
 threshold-voltage flavour moves no pin and counts as no change), and routes
-all signal nets again in detail along them. Last, a threshold-voltage step
+all signal nets again in detail along them. An electrical repair stage then
+reads the routed extraction and, only where a pin stands over a slew or
+capacitance limit, repairs it there, places the new cells with every other
+cell locked, gives the changed nets new global routes and routes every net
+again in detail, as the ECO does: in run trunk_trial_3 one net that the
+ECO's repair had made and judged at 225 ps of slew on the placement
+estimate stood at 337 ps at SS once routed. Last, a threshold-voltage step
 on the routed extraction slows early core_clk branches once more and swaps
 cells on paths still short of 10 ps of setup, hold or slew, with no pin
 moved. The tree step repairs hold with 10 ps of margin and may use the HB
