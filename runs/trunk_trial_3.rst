@@ -167,6 +167,27 @@ trial's routed database it found the 26 pins (7 drivers), inserted 5
 buffers and resized 3 cells in 4 nets, changed 15 nets, and left no pin
 over the limit on its own estimate before routing.
 
+That stage was tested twice on this trial's routed ECO database, outside
+make, with ORFS's ``run`` target (``trunk_trial_3/eco_slew_test.txt``):
+
+- Commit 732e899 kept the other nets' wires and routed only the changed
+  nets again (8 threads). The detailed router stopped at 70% of its first
+  pass with DRT-1231: a scan-enable pin of a register that no change had
+  touched had no access point left.
+- Commit 74d9c83 routes every net again along its global route, as the ECO
+  does (6 threads): 34,254 violations after the first pass and 0 after the
+  eighth, 681,024 um of wire, 1 h 35 min and 40.8 GB at its peak. On its
+  extraction no pin is over a slew or capacitance limit (26 before). Its own
+  timing lines read setup -56.62 ps and hold -3.34 ps after the route
+  (-28.48 and -1.99 ps before it, in the same session); this session reads
+  the constraints before the extraction, so its port budgets may count from
+  another register than sign-off's (see the ECO), and the threshold-voltage
+  step, which reads them after the extraction, was not run on this test.
+  Not run on it either: the final report, the GDS and sign-off. Routing the
+  whole design again moves every net a little, so new slew misses on other
+  nets and the setup left for the threshold-voltage step are the open risks
+  of this stage.
+
 Verdict
 -------
 
