@@ -181,12 +181,17 @@ make, with ORFS's ``run`` target (``trunk_trial_3/eco_slew_test.txt``):
   timing lines read setup -56.62 ps and hold -3.34 ps after the route
   (-28.48 and -1.99 ps before it, in the same session); this session reads
   the constraints before the extraction, so its port budgets may count from
-  another register than sign-off's (see the ECO), and the threshold-voltage
-  step, which reads them after the extraction, was not run on this test.
-  Not run on it either: the final report, the GDS and sign-off. Routing the
-  whole design again moves every net a little, so new slew misses on other
-  nets and the setup left for the threshold-voltage step are the open risks
-  of this stage.
+  another register than sign-off's (see the ECO).
+- The threshold-voltage step of commit 74d9c83 on that output, writing to a
+  file of its own (``trunk_trial_3/eco_vt_test.txt``): core_clk sinks at
+  274.5 to 344.7 ps at SS (70.3 ps) and 184.0 to 242.6 ps at FF (58.6 ps)
+  after its balancing; setup from -56.56 to +9.69 ps in 17 of its 20 rounds
+  (50 swaps), 98 cells slowed for hold, and at the end setup +10.61 ps, hold
+  +6.36 ps and no pin over 95% of the slew limit, on the stage's
+  extraction in that session.
+
+Not run on that test: the final report, the GDS and sign-off, so these
+figures are the flow's own, not sign-off's.
 
 Verdict
 -------
