@@ -76,7 +76,9 @@ of skew over every sink at SS / TT / FF, setup +11.01 ps, hold +8.23 ps, and eve
 9.14%). The sign-off `drc` check, run alone on its GDS first, passed with the wide trunk in 73 of its 116 windows. But
 the command gave SIGNOFF FAIL on slew: 20 to 26 pins of one net that the ECO's own repair had made and judged on
 placement estimates (225 ps there) stood at 337 ps at SS against 320 once routed. A stage after the ECO now repairs
-slew and capacitance on the routed extraction and routes only the nets it changes (`flow/eco_slew.tcl`).
+slew and capacitance on the routed extraction, places its new cells with every other cell locked and routes every
+net again in detail along its global route, as the ECO does (`flow/eco_slew.tcl`; routing only the changed nets stopped
+on DRT-1231 in its first test).
 
 This is one flat level, so the sign-off run's timing is the flat timing. The views of `make views` from release_5's
 build read back in full (`runs/release_5/views_readback.txt`), and `make views-selftest` on it showed both read-backs
