@@ -675,10 +675,12 @@ core_clk tree cell is set to SLVT, and then each branch whose registers all
 arrive early is slowed by one threshold flavour at a time. A leaf buffer
 whose loads lie in two groups more than 40 um apart is split, and a core_clk
 port register that arrives more than 45 ps before the mean gets a delay
-buffer of its own. Release 1.0 (run release_5), whose balancing judged the
-registers at SS alone, reached these figures on the sign-off parasitics,
-with the skew taken over every sink. The balancing now judges SS and FF and
-takes the macro clock pins as sinks.
+buffer of its own. The balancing judges SS and FF and takes the macro clock
+pins as sinks. Release 1.1 (run release_6), with the wide trunk below, reached
+these figures on the sign-off parasitics, with the skew taken over every
+sink; release 1.0 (run release_5), whose balancing judged the registers at
+SS alone and which had no wide trunk, had 362.7 ps of core_clk insertion and
+86.0 ps of skew at SS.
 
 .. list-table::
    :header-rows: 1
@@ -687,20 +689,21 @@ takes the macro clock pins as sinks.
      - Insertion, SS / TT / FF (ps)
      - Skew, SS / TT / FF (ps)
    * - ``core_clk``
-     - 362.7 / 302.9 / 273.5
-     - 86.0 / 76.8 / 79.5
+     - 344.7 / 285.5 / 256.4
+     - 70.3 / 61.4 / 64.4
    * - ``host_clk``
-     - 330.4 / 270.6 / 237.8
-     - 74.6 / 64.5 / 60.0
+     - 330.7 / 271.0 / 238.2
+     - 74.1 / 64.1 / 59.6
    * - ``ring_clk``
-     - 315.3 / 234.9 / 188.0
-     - 9.9 / 6.3 / 5.8
+     - 315.4 / 235.0 / 188.1
+     - 10.1 / 6.3 / 5.6
 
-``core_clk`` still misses both limits at SS. Its latest register stands at
-x = 16 um beside the west pin, but its clock runs to the tree's centre at
-x = 145 um and back, through seven cells (244 ps) and 111 ps of wire. The
-trunk trials route the tree's long inner nets again, wide, on M6 and M7, to
-cut that wire; their figures are in their run records.
+Every tree meets both limits at every corner. ``core_clk`` has 5.3 ps of
+insertion to spare at SS and 9.7 ps of skew at SS. Its latest register at
+SS is a read-engine register, and its earliest sink an RX staging SRAM's
+clock pin (274.5 ps). The latest registers still sit far from the tree's
+centre, and the gain over release 1.0 comes from the wire: the wide trunk on
+M6 and M7 below, routed and extracted before the ECO balances on it.
 
 Scan
 ----
@@ -1128,7 +1131,9 @@ and M7, took a longer route (26.7 to 48.8 ps of wire at SS), and every sink
 lies below it: after the ECO's balancing the latest core_clk sink stood at
 372.6 ps at SS. The root net is therefore left out of the rule and the
 layer range, and in run trunk_trial_3 the ECO's balancing then put the
-latest core_clk sink at 344.1 ps at SS.
+latest core_clk sink at 344.1 ps at SS. Release 1.1 (run release_6) is built
+this way, with the electrical repair stage after the ECO; its clock-tree
+figures are in the table above.
 
 IR drop
 -------

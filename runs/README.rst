@@ -230,3 +230,13 @@ stage did not produce that figure.
      - 0 (routing, drc and lvs pass)
      - 84,940 (synthesis)
      - 14,769 (sign-off)
+   * - `release_6 <release_6.rst>`_ (release 1.1: make signoff --record, fresh clone of c1e43d4 into an empty build, nothing pulled; spanned two sessions, the ECO run again in the second)
+     - 145416c
+     - sign-off (SIGNOFF PASS, 28 checks passed; every own script passed, core_clk 344.7 ps and 70.3 ps at SS); release run SIGNOFF PASS, 29 checks
+     - +10.61 (sign-off)
+     - 0 (sign-off)
+     - +6.07 (sign-off, FF, both modes)
+     - 0
+     - 0 (routing, drc and lvs pass)
+     - 84,940 (synthesis)
+     - 14,771 (sign-off)

@@ -7,9 +7,9 @@ fetches transmit messages in 512-byte chunks through 16 KB of staging and sends 
 lands incoming puts in posted host buffers. Configuration arrives over a 32-bit register ring at 200 MHz. The block
 is `tailwind_rve`, one flat hard block on ASAP7 with 22 SRAM macros, built with OpenROAD-flow-scripts.
 
-![Floorplan of release 1.0](doc/layout_release_5.png)
+![Floorplan of release 1.1](doc/layout_release_6.png)
 
-The picture is release 1.0's routed design (run `release_5`, commit 3622ac1, RTL 145416c), drawn without fill from its
+The picture is release 1.1's routed design (run `release_6`, commit c1e43d4, RTL 145416c), drawn without fill from its
 final database by `make layout-picture` (`scripts/layout_floorplan.py`): the twelve FIFO register files in a row
 under the AXI pins, the TX and RX staging banks, the message table and chunk-state macro at the west, the keep-out in
 the north-east corner, the pins of each interface on their edge, and the routed core_clk tree from the west pin, its
@@ -17,72 +17,59 @@ first four levels drawn dark.
 
 ## Status
 
-Release 1.0 is commit 81e3004, built by run `release_5` (run record release_5): `make route` and then
-`make signoff SIGNOFF_FLAGS=--record` in a fresh clone into an empty build folder, every stage from the files of commit
-3622ac1 (RTL 145416c). On that build the sign-off command gave **SIGNOFF PASS** (28 checks passed; not applicable:
-frozen, antenna, rebuilt, levels, faults, record), and `signoff run signoff/tailwind_rve.toml --release` gave
-**SIGNOFF PASS** with 29 (`runs/release_5/release_summary.txt`). Setup +10.42 ps and hold +9.07 ps over both modes
-and all corners, port skew, clock-pin slew, slew and capacitance, IR drop, DRC and LVS all pass. `runs/signoff.csv`
-holds that run's figures.
+Release 1.1 is run `release_6` (run record release_6), built from commit c1e43d4 (RTL 145416c): one
+`make signoff SIGNOFF_FLAGS=--record NUM_CORES=8 SIGNOFF_CORES=12` in a fresh clone into an empty build folder, with
+nothing pulled between stages (the run spanned two sessions of the machine; the second ran the same command in the
+same clone and redid the ECO, which the first had not finished, and every later stage). On that build:
 
-The project's own scripts are part of sign-off too, and on release 1.0 one of them fails. The clock-tree report
-(`scripts/clock_tree_report.tcl`) reads core_clk's worst insertion at SS as 362.7 ps against 350, and, now that it
-counts the macro clock pins as sinks, core_clk's skew at SS as 86.0 ps against 80 (77.3 ps over the registers alone).
-Both are met at TT and FF, and both stand in `signoff/pending` with their figures, cause and attempts. So `make
-signoff` on release 1.0 ends with SIGNOFF PASS from the command and exits 2 on the clock-tree report. The other own
-checks pass (hold buffers, SLVT share, utilization, reset, scan shift).
+- the sign-off command gave **SIGNOFF PASS** (28 checks passed; not applicable: frozen, antenna, rebuilt, levels,
+  faults, record; `runs/release_6/signoff_summary.txt`), and `signoff run signoff/tailwind_rve.toml --release`
+  gave **SIGNOFF PASS** with 29 (`runs/release_6/release_summary.txt`);
+- every one of the project's own scripts passed, the clock-tree report included: core_clk's worst insertion is
+  344.7 / 285.5 / 256.4 ps at SS / TT / FF against 350, and its skew over every sink, the macro clock pins included,
+  70.3 / 61.4 / 64.4 ps against 80 (`runs/release_6/clock_tree.txt`); `make signoff` ended without an error;
+- `make views` built every hand-off view and each read back (`runs/release_6/views_readback.txt`), `make
+  views-selftest` showed both read-backs failing on their broken views (`runs/release_6/views_selftest.txt`), and
+  `make exception-counts` passed with release_5's counts (`runs/release_6/exception_counts.txt`).
 
-To build release 1.0 from a clone, check out its commit and run the whole flow:
+Setup +10.61 ps and hold +6.07 ps over both modes and all corners; port skew, clock-pin slew, slew and capacitance,
+IR drop, DRC and LVS pass. `runs/signoff.csv` holds this run's figures. The commits after c1e43d4 change only run
+records and documents, so main builds the same design; to build release 1.1 exactly:
 
-    git checkout 81e3004
-    make signoff NUM_CORES=8 SIGNOFF_CORES=12
+    git checkout c1e43d4
+    make signoff SIGNOFF_FLAGS=--record NUM_CORES=8 SIGNOFF_CORES=12
 
-The commit carries the tag `v1.0` where tags were fetched; a clone of the branch alone has no tag, so the commit is
-the name to use. Detailed routing and the ECO's routing peaked at 45.3 GB on 12 threads in release_5, so the
-machine needs about 48 GB.
+The commit that records the release carries the tag `v1.1` where tags were fetched; a clone of the branch alone has
+no tag, so the commit is the name to use. Detailed routing, the trunk stage, the ECO and the electrical repair peaked
+at 39.0, 42.6, 45.1 and 42.9 GB on 12 threads, so the machine needs about 48 GB and these stages run alone; the
+whole run takes about 6 hours.
 
-What release_5 closed against `eco_trial_2` and `release_4`:
+Nothing is open in `signoff/pending`. Open beyond the targets: 6.40% of the standard-cell area is hold buffers that no
+corner's hold check needs (11,743 buffers, `runs/release_6/hold_buffers.txt`), within the 10% limit for all hold
+buffers; recovering them is later work.
 
-- Hold at FF and TT on the AXI read-data inputs: the ECO now reads the constraints after its extraction, so that the
-  port budgets count from the same reference register that sign-off chooses (`flow/eco.tcl`).
-- core_clk register skew: 77.3 / 76.8 / 79.5 ps at SS / TT / FF against 80 (121.2 / 100.9 / 94.3 in eco_trial_2). The
-  ECO gives the core tree's cells threshold voltages by arrival (`flow/clock_vt.tcl`); core_clk port skew followed.
-- Slew: no pin over the limit (19 in eco_trial_2); hold buffers are sized against slew as well as hold.
-- Hold buffers 9.31% of the standard-cell area (9.81% in eco_trial_2), SLVT 5.44% of cells.
+Release 1.0 is commit 81e3004, run `release_5` (`git checkout 81e3004`, then `make signoff`). Its sign-off command
+gave SIGNOFF PASS, and the project's clock-tree report missed two targets on it: core_clk's worst insertion at SS,
+362.7 ps, and its skew over every sink at SS, 86.0 ps.
 
-The clock-tree misses need a faster path from the west clock pin to the registers beside it. The latest register
-sits at x = 16 um, and its clock crosses to the tree's centre at x = 145 um and back, through seven cells (244 ps) and
-111 ps of wire. Run `trunk_trial_1` (run record trunk_trial_1, commit 3e45aa1) routed the tree's 30 longest inner nets
-again at twice the width on M6 and M7 in the ECO. The clock-tree report then passed at every corner (core_clk 341.9 ps
-at SS, 70.2 ps of skew over every sink), but the run read SIGNOFF FAIL, with hold -11.37 ps at FF at the FIFO
-register files' inputs and 90 DRC markers of a rule that bars even multiples of the minimum width on M6 and M7. The
-wide trunk is now a flow stage of its own, routed before the ECO at three times the width (`make trunk`,
-`flow/trunk.tcl`); its settings are those of run `trunk_trial_3` by default (`CLOCK_TRUNK_MIN_PS=8`,
-`CLOCK_TRUNK_ROUTE_ITERATIONS=2`, 12 threads), and `CLOCK_TRUNK_MIN_PS=` on make's command line builds without it. The ECO's balancing now also judges the fast corner and counts the macro clock pins as
-sinks, so the flow on main no longer builds release 1.0's design; release 1.0 is built from its commit as above.
+How release 1.1 closed the clock-tree targets (run records trunk_trial_1 to trunk_trial_3 and release_6):
 
-Run `trunk_trial_2` (run record trunk_trial_2) is the first run of that stage, on release_5's routed database. It missed, judged at
-the ECO's balancing on the extraction of the routed trunk: 27 of the 30 wide nets were faster, but the root net from
-the west pin, held to M6 and M7, took a longer route (26.7 to 48.8 ps of wire delay at SS), and the latest core_clk
-sink stood at 372.6 ps at SS after balancing (360.2 ps in release_5's ECO). The skew over every sink was met there
-(69.6 ps at SS), and the trial was not carried to sign-off. Its record also holds tree-step trials of one gate-tree
-level fewer on release_5's placement: at best they took 9.3 ps off the worst core_clk sink on placement estimates, and
-that variant put 221 clock pins over the 60 ps slew limit at TT, so the tree step is unchanged. A probe with the root
-net's parasitics taken from release_5 put the balanced latest sink at 344.4 ps, so the trunk stage now leaves the root
-net out of the wide rule. Run `trunk_trial_3` (run record trunk_trial_3) is that form, with the trunk stage's routing
-cut to two passes, carried through the ECO to sign-off. The clock-tree report passed at every corner for the first
-time in a run that also met setup and hold: core_clk 341.6 / 283.2 / 255.0 ps of insertion and 69.1 / 61.2 / 64.1 ps
-of skew over every sink at SS / TT / FF, setup +11.01 ps, hold +8.23 ps, and every own script passed (hold buffers
-9.14%). The sign-off `drc` check, run alone on its GDS first, passed with the wide trunk in 73 of its 116 windows. But
-the command gave SIGNOFF FAIL on slew: 20 to 26 pins of one net that the ECO's own repair had made and judged on
-placement estimates (225 ps there) stood at 337 ps at SS against 320 once routed. A stage after the ECO now repairs
-slew and capacitance on the routed extraction, places its new cells with every other cell locked and routes every
-net again in detail along its global route, as the ECO does (`flow/eco_slew.tcl`; routing only the changed nets stopped
-on DRT-1231 in its first test).
+- The latest core_clk registers of release_5 sat beside the west pin, and their clock crossed to the tree's centre
+  and back over about 320 um of minimum-width wire (111 ps at SS). A flow stage before the ECO (`make trunk`,
+  `flow/trunk.tcl`) routes the tree's inner nets of 8 ps or more of wire delay, but the root net, again at three
+  times the minimum width on M6 and M7 (an even multiple breaks the deck's M6.W.3 / M7.W.3 rules, as
+  `trunk_trial_1` found), and the ECO balances and repairs on the extraction of that routed trunk (in
+  `trunk_trial_1` it had balanced on an estimate and missed hold at FF by 11.37 ps). `CLOCK_TRUNK_MIN_PS=` on make's
+  command line builds without it.
+- The ECO's balancing judges SS and FF and counts the macro clock pins as sinks.
+- A stage after the ECO (`flow/eco_slew.tcl`) repairs slew and capacitance on the routed extraction, places its new
+  cells with every other cell locked and routes every net again in detail along its global route: in
+  `trunk_trial_3`, which met every clock-tree target, one net that the ECO's repair had judged on placement
+  estimates stood at 337 ps of slew at SS once routed (limit 320) and failed sign-off. In release_6 it repaired the
+  same 26 pins, and the threshold-voltage step closed setup after it.
 
-This is one flat level, so the sign-off run's timing is the flat timing. The views of `make views` from release_5's
-build read back in full (`runs/release_5/views_readback.txt`), and `make views-selftest` on it showed both read-backs
-failing on their broken views (`runs/release_5/views_selftest.txt`).
+This is one flat level, so the sign-off run's timing is the flat timing. The views of `make views` from release_6's
+build read back in full (`runs/release_6/views_readback.txt`).
 
 ## RTL freeze
 
@@ -100,32 +87,32 @@ to build it (84,962 cells at synthesis), and the figures in the table below are 
 
 ## Targets and measured results
 
-Figures of the routed design are from run `release_5` (every stage from commit 3622ac1, RTL 145416c) and its
-sign-off runs, unless the row says otherwise.
+Figures of the routed design are from run `release_6` (release 1.1, every stage from commit c1e43d4, RTL 145416c)
+and its sign-off run, unless the row says otherwise; the Run column names the run and commit of each figure.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| 64 KB message drain, first to last put beat | at most 2,048 core cycles | 2,048 (`bench_drain_cycles`); 52 cycles from first read data to first put beat | sign-off `bench`, `release_5` |
+| 64 KB message drain, first to last put beat | at most 2,048 core cycles | 2,048 (`bench_drain_cycles`); 52 cycles from first read data to first put beat | sign-off `bench`, `release_6`, c1e43d4 |
 | Line rate, 24 long messages, 490 ns host latency | 25 GB/s at the put port | 28.2 GB/s at WINDOW 8 (and at 16 and 24 in a local build) | bench `test=workload`, d2f6142 |
 | Doorbell to first read request | at most 8 core cycles | at the pins at most 9.28 ns, against 12.53 ns (8 core cycles plus 4 host cycles for the crossing and the AR port register) | bench, seven runs, d2f6142 |
-| Size | about 50,000 cells, WINDOW 8 to 24 | 84,940 at synthesis with WINDOW 8, the smallest accepted; the planned size is corrected, not met | sign-off `size`, `release_5` |
+| Size | about 50,000 cells, WINDOW 8 to 24 | 84,940 at synthesis with WINDOW 8, the smallest accepted; the planned size is corrected, not met | sign-off `size`, `release_6`, c1e43d4 |
 | Starting utilization | 52% | 51.3% at the floorplan (core less keep-out) | freeze, 10f342d |
-| Setup at SS, 0.63 V, 100 C, 5% OCV | WNS >= 0 | met: +10.42 ps (worst over both modes) | sign-off `slack`, `release_5` |
-| Hold at SS, TT and FF | WNS >= 0 | met in func and shift at SS, TT and FF (worst +9.07 ps) | sign-off `slack`, `release_5` |
-| Skew / insertion per domain, functional mode | 80 ps / 350 ps | skew over every sink (registers and macro clock pins) missed by core_clk at SS, 86.0 ps (76.8 / 79.5 ps at TT / FF; 77.3 ps at SS over the registers alone), met by host_clk (74.6 ps) and ring_clk (9.9 ps) at every corner; insertion missed by core_clk at SS only, 362.7 ps (302.9 at TT, 273.5 at FF); host_clk 330.4 ps and ring_clk 315.3 ps at SS | `clock_tree_report`, `release_5` (sign-off parasitics; skew over every sink from the report of commit f884e0b, `runs/release_5/clock_tree_all_sinks.txt`) |
-| Global routing | no overflow, signals on M2 to M7 | 0 overflow (849,624 um); detailed routing and the ECO's routing ended with 0 violations (680,676 um) | `release_5` |
-| Routing, DRC, LVS, antennas | clean | `routing`, `drc` and `lvs` pass; the kit has no antenna rules | sign-off, `release_5` |
-| Clock-domain crossings, structure, equivalence, RTL | every crossing listed and of its scheme | pass | sign-off, `release_5` |
-| Port skew, clock-pin slew | registers on port paths within 5% of the period of the mean; 60 ps | met at every corner, in both modes | sign-off `clocks`, `release_5` |
-| Slew, capacitance | Liberty's limits | met | sign-off `electrical`, `release_5` |
-| Hold buffers | under 10% of standard-cell area | met: 9.31% (16,934 buffers, 1,377.3 um2 of 14,794.8 um2); core 1,193.4, host 125.2, ring 9.1 um2; 0.37 / 1.14 / 3.30% are needed by the hold checks at SS / TT / FF, 0.06% by shift mode alone at SS, and 6.00% by none | `hold_buffers`, `release_5` |
-| SLVT share | at most 32% of cells | 5.44% (5,646 of 103,739) | `vt_share`, `release_5` |
-| Static IR drop | within 2% per rail | 0.83% on VDD, 0.79% on VSS (5.84 and 5.55 mV at 0.70 V) | sign-off `ir`, `release_5` |
-| Power, workload at TT | reported, no limit | 153.5 mW | sign-off `power`, `release_5` |
-| Gate-level simulation | every run from three random starts and all ones | 24 of 24 runs pass on the synthesized and final netlists | sign-off `gatesim`, `release_5` |
-| Scan shift through every chain | every chain | 16 chains of 1,164 to 1,165 (18,633 flops, 2 lockup latches), no failing chain | `scan_shift_sim`, `release_5` |
-| Mutants caught | 85% over all modules, 70% in control logic | 27 of 30 (90%); control logic 19 of 20 (95%); the survivors and their reasons are in `tb/mutant_survivors` | sign-off `mutants`, `release_5` |
-| Coverage | 90% of lines and branches | 99.1% lines, 97.5% branches | sign-off `coverage`, `release_5` |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | WNS >= 0 | met: +10.61 ps (worst over both modes) | sign-off `slack`, `release_6`, c1e43d4 |
+| Hold at SS, TT and FF | WNS >= 0 | met in func and shift at SS, TT and FF (worst +6.07 ps, at FF; +12.66 ps at TT) | sign-off `slack`, `release_6`, c1e43d4 |
+| Skew / insertion per domain, functional mode | 80 ps / 350 ps | met at SS, TT and FF, skew over every sink (registers and macro clock pins): core_clk 70.3 / 61.4 / 64.4 ps skew and 344.7 / 285.5 / 256.4 ps worst insertion; host_clk 74.1 / 64.1 / 59.6 ps and 330.7 / 271.0 / 238.2 ps; ring_clk 10.1 / 6.3 / 5.6 ps and 315.4 / 235.0 / 188.1 ps | `clock_tree_report` (sign-off parasitics), `release_6`, c1e43d4 |
+| Global routing | no overflow, signals on M2 to M7 | 0 overflow (849,624 um); detailed routing, the trunk stage, the ECO's routing and the electrical repair's routing ended with 0 violations (681,024 um) | `release_6`, c1e43d4 |
+| Routing, DRC, LVS, antennas | clean | `routing`, `drc` and `lvs` pass; the kit has no antenna rules | sign-off, `release_6`, c1e43d4 |
+| Clock-domain crossings, structure, equivalence, RTL | every crossing listed and of its scheme | pass | sign-off, `release_6`, c1e43d4 |
+| Port skew, clock-pin slew | registers on port paths within 5% of the period of the mean; 60 ps | met at every corner, in both modes (clock-pin slew 54.7 ps at worst) | sign-off `clocks`, `release_6`, c1e43d4 |
+| Slew, capacitance | Liberty's limits | met (worst slew 299.2 ps at SS against 320) | sign-off `electrical`, `release_6`, c1e43d4 |
+| Hold buffers | under 10% of standard-cell area | met: 9.14% (16,823 buffers, 1,349.8 um2 of 14,770.6 um2); core 1,178.4, host 120.6, ring 9.1 um2; 0.35 / 0.89 / 2.45% are needed by the hold checks at SS / TT / FF, and 6.40% by none | `hold_buffers`, `release_6`, c1e43d4 |
+| SLVT share | at most 32% of cells | 5.48% (5,679 of 103,648) | `vt_share`, `release_6`, c1e43d4 |
+| Static IR drop | within 2% per rail | 0.83% (5.80 mV at 0.70 V, the worse rail) | sign-off `ir`, `release_6`, c1e43d4 |
+| Power, workload at TT | reported, no limit | 153.8 mW | sign-off `power`, `release_6`, c1e43d4 |
+| Gate-level simulation | every run from three random starts and all ones | 24 of 24 runs pass on the synthesized and final netlists | sign-off `gatesim`, `release_6`, c1e43d4 |
+| Scan shift through every chain | every chain | 16 chains of 1,164 to 1,165 (18,633 flops, 2 lockup latches), no failing chain | `scan_shift_sim`, `release_6`, c1e43d4 |
+| Mutants caught | 85% over all modules, 70% in control logic | 27 of 30 (90%); control logic 19 of 20 (95%); the survivors and their reasons are in `tb/mutant_survivors` | sign-off `mutants`, `release_6`, c1e43d4 |
+| Coverage | 90% of lines and branches | 99.1% lines, 97.5% branches | sign-off `coverage`, `release_6`, c1e43d4 |
 
 ## Building and testing
 
@@ -156,7 +143,7 @@ floorplan check. Other targets:
 | `make signoff` | the flow to GDS, the whole sign-off run and the project's own scripts |
 
 `build/` may be a link to a folder elsewhere; every result is rebuilt from the committed files. Open misses of the
-project's own scripts stand in `signoff/pending` with their figures.
+project's own scripts would stand in `signoff/pending` with their figures; in release 1.1 there are none.
 
 ## Documents
 
