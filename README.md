@@ -33,8 +33,9 @@ same clone and redid the ECO, which the first had not finished, and every later 
   `make exception-counts` passed with release_5's counts (`runs/release_6/exception_counts.txt`).
 
 Setup +10.61 ps and hold +6.07 ps over both modes and all corners; port skew, clock-pin slew, slew and capacitance,
-IR drop, DRC and LVS pass. `runs/signoff.csv` holds this run's figures. The commits after c1e43d4 change only run
-records and documents, so main builds the same design; to build release 1.1 exactly:
+IR drop, DRC and LVS pass. `runs/signoff.csv` holds this run's figures. The commits after c1e43d4 change run records and
+documents, the picture's file name in `make layout-picture`, and `signoff/pending`, emptied once both clock-tree
+rows were met; none is an input of a flow stage, so main builds the same design. To build release 1.1 exactly:
 
     git checkout c1e43d4
     make signoff SIGNOFF_FLAGS=--record NUM_CORES=8 SIGNOFF_CORES=12
@@ -42,7 +43,7 @@ records and documents, so main builds the same design; to build release 1.1 exac
 The commit that records the release carries the tag `v1.1` where tags were fetched; a clone of the branch alone has
 no tag, so the commit is the name to use. Detailed routing, the trunk stage, the ECO and the electrical repair peaked
 at 39.0, 42.6, 45.1 and 42.9 GB on 12 threads, so the machine needs about 48 GB and these stages run alone; the
-whole run takes about 6 hours.
+stages took about 5 h 30 min in release_6.
 
 Nothing is open in `signoff/pending`. Open beyond the targets: 6.40% of the standard-cell area is hold buffers that no
 corner's hold check needs (11,743 buffers, `runs/release_6/hold_buffers.txt`), within the 10% limit for all hold
