@@ -87,11 +87,11 @@
       "+test=errors",
       "+test=ring",
       "+test=host_reset",
-      "+test=core_reset +parity=0",
-      "+test=core_reset +parity=1",
+      "+test=core_reset_both",
       "+test=ring_reset",
       "+test=model_cases",
-      "+test=peer_loss"
+      "+test=peer_loss",
+      "+test=repairs"
     ]
   },
   "spec": "doc/interface.rst",

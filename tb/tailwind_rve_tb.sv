@@ -1956,6 +1956,7 @@ module tailwind_rve_tb;
 
   `include "rve_model_cases.svh"
   `include "rve_read_cases.svh"
+  `include "rve_directed_cases.svh"
 
   // Run dispatcher
   //
@@ -2004,8 +2005,12 @@ module tailwind_rve_tb;
       end
       "model_cases":  run_model_cases();
       "peer_loss":    run_peer_loss();
-      default: begin
-        board.error($sformatf("unknown run %s", test_name));
+      default: begin : directed
+        bit known;
+        run_directed_case(test_name, known);
+        if (!known) begin
+          board.error($sformatf("unknown run %s", test_name));
+        end
       end
     endcase
     finish_run();
