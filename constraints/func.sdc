@@ -35,10 +35,14 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The SRAM and register file views are typical only, so they get twice the cell derate
+# The SRAM and register file views are typical only, so they get twice the
+# cell derate and 10% on their setup and hold times. A check derate above one
+# lengthens both checks; -early is the one that hold checks read.
 set typical_only [get_lib_cells {*/fakeram_256x128 */fakeregfile_32x46 */fakeregfile_64x64}]
 set_timing_derate -early -cell_delay 0.90 $typical_only
 set_timing_derate -late -cell_delay 1.10 $typical_only
+set_timing_derate -early -cell_check 1.10 $typical_only
+set_timing_derate -late -cell_check 1.10 $typical_only
 
 # Port budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
