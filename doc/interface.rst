@@ -39,6 +39,10 @@ Clocks and resets
      - 200 MHz
      - Register ring. Asynchronous to both others.
 
+The crossings are correct with each clock within 15% of the frequency in the
+table. The rates in `Rates and latency`_ are given at the frequencies in the
+table.
+
 In scan shift mode one 125 MHz tester clock drives all three clock inputs and
 ``scan_en`` is high. In functional mode ``scan_en`` must be low.
 
@@ -572,9 +576,9 @@ Completion
 
 For a transmit message with status 0, ``bytes`` is the message length. For a
 receive message with status 0 it is ``512 * chunk + bytes`` of the put that
-carried ``last``, which is the number of bytes written when every chunk
-arrived. When a message meets both a host bus error and a peer error, status 1
-is reported.
+carried ``last``, modulo 2^24, which is the number of bytes written when every
+chunk arrived. When a message meets both a host bus error and a peer error,
+status 1 is reported.
 
 
 Transfers
@@ -611,7 +615,8 @@ order, and the second is refused.
 ``db_ready`` is low while the host link is down (STATUS bit 0 is 0), which
 covers a reset of either the core or the host domain and the clearing of the
 crossings that follows it. It may also be low while the engine's queue of
-transmit starts is full. A doorbell is never refused for lack of space.
+transmit starts is full, and from a refused doorbell until its refusal has room
+in the completion path. A doorbell is never refused for lack of space.
 
 Every doorbell that is transferred gets exactly one completion, unless a core
 reset intervenes. A receive message gets it only after the put that carries
@@ -637,8 +642,9 @@ The puts of one message leave in chunk order. Puts of different messages may
 interleave only at put boundaries. Each put names its slot and generation, and
 the peer returns both in its acknowledgment. Two consecutive puts on one slot
 carry opposite generations, also when chunks of that slot were aborted or
-discarded between them and across a core reset. The generation of a slot's
-first put after power-up may be either value.
+discarded between them and across a core reset. A put cut by a core reset does
+not count, and the next put on its slot carries its generation. The generation
+of a slot's first put after power-up may be either value.
 
 Acknowledgments from the peer
 -----------------------------
@@ -765,8 +771,10 @@ is still sent.
 The engine may also free a slot whose put the peer took whole after its
 reset, when that put ended before the engine's check reached its slot. Its
 message then ends with status 3, and the peer's later acknowledgment of it is
-dropped and counted in ACK_DROPPED. A peer avoids this by taking no put from
-its reset until about 100 cycles after its notice has been transferred.
+dropped and counted in ACK_DROPPED. A peer avoids this by taking no new put
+after its reset until 100 cycles after its notice has been transferred and the
+put that was open at its reset has ended, and one cycle more for each chunk
+event that the engine serves meanwhile.
 
 Receive puts
 ------------
@@ -788,6 +796,9 @@ A receive put follows the same beat format. The peer may leave cycles with
   a count.
 * A notice put (``bytes`` 0, ``last`` clear) ends every started receive
   message (`Reset notice put`_) and is neither written nor acknowledged.
+* A put cut by a new ``net_rx_sop`` before its ``eop``, as a sender does at
+  its core reset, is dropped, so nothing of it is written and it is not
+  acknowledged.
 
 A chunk is acknowledged to the peer on ``net_rx_ack_*`` with the put's
 ``slot``, ``gen`` and ``bytes`` once the responses of all of its writes have
@@ -815,10 +826,13 @@ Completions
 The completion port carries transmit completions, receive completions and
 refusals. The order between completions of different messages is free, and a
 testbench matches them by ``dir``, ``msg`` and ``tag``. No kind of completion
-waits behind another indefinitely: refusals and transmit completions take turns
-when both wait, and so do transmit and receive completions. A refusal for a
-``msg`` that is already valid carries the same ``msg`` as the message in
-progress, and is told apart by its status.
+waits behind another indefinitely. Refusals of either direction share the
+transmit side with transmit completions, and the two take turns when both
+wait. The transmit side takes turns with receive completions in the same way.
+Up to three completions already loaded toward the port leave before a kind
+that begins to wait after them. A refusal for a ``msg`` that is already valid
+carries the same ``msg`` as the message in progress, and is told apart by its
+status.
 
 Host AXI
 --------
@@ -843,15 +857,16 @@ Read data
   bursts of a chunk split at a page, and the chunk's data does not change.
   A change of ``RID`` before ``RLAST`` sets ERRORS bit 2,
   and the puts and completions of the messages involved are then undefined.
-  A response other than OKAY on any beat sets ERRORS bit 0 and makes the
-  chunk fail. The chunk is aborted once its last burst has landed, so for a
+  A response other than OKAY on any beat makes the chunk fail. The chunk is
+  aborted, and ERRORS bit 0 is set, once its last burst has landed, so for a
   chunk split at a page the abort waits for the second burst even when the
   first one failed. The message then ends with status 1 and the rest of it
   is not read. Every chunk of the message that has not been sent is
-  discarded without a put, chunks before the failed one included. A put of
-  the message that has already started when the abort takes effect is
-  completed, and the message's abort put follows it. No put of the failed chunk or of a later chunk is sent, so
-  which earlier chunks appear as puts depends on timing (order free).
+  discarded without a put, chunks before the failed one included. Puts of
+  the message whose staging reads have begun when the abort takes effect, at
+  most two, are completed, and the message's abort put follows them. No put
+  of the failed chunk or of a later chunk is sent, so which earlier chunks
+  appear as puts depends on timing (order free).
 
 Writes
   Receive chunk writes are INCR bursts of at most 16 beats at 32-byte-aligned
@@ -908,15 +923,18 @@ A request with ``hop`` not zero is forwarded with ``hop`` reduced by one and
 all other bits unchanged. A request with ``hop`` zero is consumed. The node
 performs the access in the core domain and later sends a response frame with
 ``response`` set, ``hop`` zero, ``write`` and ``address`` copied from the
-request, and as data the value read, or for a write the value written.
+request, and as data the value read, or for a write the request's data word
+as sent.
 Response frames are forwarded unchanged. The data word of a read request is
 ignored.
 
 A forwarded frame leaves with its two words on consecutive cycles and is
-delayed by at least one cycle. The node sends its own response only between
-frames and delays forwarded words in a small buffer while it does. It answers
-within 32 ``ring_clk`` cycles of the request's data word when the ring
-carries no other traffic and the core domain is out of reset.
+delayed by at least one cycle. A forwarded word leaves within four cycles of
+its arrival. The node sends its own response only between frames and delays
+forwarded words in a small buffer while it does. It answers within 32
+``ring_clk`` cycles of the request's data word when the ring carries no other
+traffic and the core domain is out of reset. Under other traffic the response
+leaves at the first frame boundary at which no forwarded word waits.
 
 The ring master keeps at most one request outstanding to this node and leaves
 at least two idle cycles between the frames it sends. A second request that
@@ -992,10 +1010,11 @@ posted and waiting for puts does not count. TX_DONE and RX_DONE count every
 completion transferred on the completion port, by its ``dir`` bit, refusals
 included.
 
-Clearing ``tx_enable`` stops new reads. Chunks already issued complete and
-are sent, and the messages continue once the bit is set again. A doorbell
-transferred after the response frame of a CONTROL write has left
-``ring_out`` sees the new value.
+Clearing ``tx_enable`` stops new reads. Once the response frame of the write
+has left ``ring_out`` no chunk is taken, and reads of chunks taken before that
+may still appear. Chunks already issued complete and are sent, and the
+messages continue once the bit is set again. A doorbell transferred after the
+response frame of a CONTROL write has left ``ring_out`` sees the new value.
 
 
 Rates and latency
@@ -1028,29 +1047,32 @@ the B response), and ``tx_enable`` and ``rx_enable`` set.
        acknowledgments within 550 core cycles
    * - 16/17 of a line per cycle (28.2 GB/s) from an unaligned source
      - As for ``drain_cycles``, any source alignment
-   * - ``net_rx_ready`` high in every cycle, except for at most one cycle
-       after a put with an odd number of beats
-     - Host takes AW and W at full rate, write responses within 500 ns,
-       ``net_rx_ack_ready`` high
+   * - ``net_rx_ready`` high in every cycle
+     - Puts of 16 beats, host takes AW and W at full rate, write responses
+       within 490 ns, ``net_rx_ack_ready`` high
    * - Doorbell to the first read request at most 8 core cycles
      - No contention (see below)
 
 ``drain_cycles`` is the number of core cycles from the transfer of a
 message's first put beat to the transfer of its last, counting both, so a
 64 KB message without a bubble gives exactly 2,048. It is measured on the
-transmit stream while receive traffic runs. ``drain_start_cycles`` counts
-core cycles from the first read data beat of the message (at ``axi_rvalid``
-and ``axi_rready``, taken on the next core edge) to its first put beat. It has
-no limit and is reported because chunk 0 must be stored before it is sent.
+transmit stream while receive puts arrive at one beat per cycle.
+``drain_start_cycles`` counts core cycles from the first read data beat of the
+message (at ``axi_rvalid`` and ``axi_rready``, taken on the next core edge) to
+its first put beat. It has no limit and is reported because chunk 0 must be
+stored before it is sent.
 
 A put bubble is a cycle, between the first put beat of a run of messages and
 the last, in which ``net_tx_ready`` is high and ``net_tx_valid`` is low.
 
-Two limits matter for short puts and bursts of completions. The engine sends
-at most two receive acknowledgments in any three cycles, so a stream of puts of
-one beat is taken at that rate. Transmit and receive completions each reach the
-completion port at most once every two cycles, and ``cq_valid`` can be high in
-every cycle only while both kinds are waiting.
+A few limits matter for short puts and bursts of completions. Every receive put
+holds an entry of the 32-entry receive chunk table from its first beat until
+its acknowledgment leaves, so shorter puts are taken at no more than 32 per
+write round trip. A put with an odd number of beats may also cost one cycle of
+``net_rx_ready`` before the next put. The engine sends at most two receive
+acknowledgments in any three cycles. Transmit and receive completions each
+reach the completion port at most once every two cycles, and ``cq_valid`` can
+be high in every cycle only while both kinds are waiting.
 
 The doorbell latency runs from the core edge at which a transmit doorbell is
 transferred to the core edge at which the message's first read request is
@@ -1111,9 +1133,9 @@ Requests that meet
    * - Reader and writer on one staging bank
      - The reader has priority and the writer waits with a line held. No
        effect is visible beyond the stated rates.
-   * - Transmit and receive completions on the completion port
-     - Taken alternately when both wait. The order between messages is
-       free.
+   * - Transmit and receive completions and refusals on the completion port
+     - Taken in turns when they wait (see `Completions`_). The order between
+       messages is free.
    * - Ring write and status update on one register
      - For ERRORS, a hardware set wins over a clear in the same cycle and
        the bit stays set. Counters are read-only and a read in the cycle of
@@ -1131,7 +1153,9 @@ handshake until the engine can take it, and is then handled normally. No
 crossing is cleared by one side alone. The side that enters reset freezes
 its half, the other side stops using the crossing and answers, and then both
 halves are cleared together. The host link comes up again after both sides
-are out of reset and the crossings are cleared.
+are out of reset and the crossings are cleared, within 150 core cycles once
+both domains run and every read and write issued before the reset has been
+answered, or lost in a host reset.
 
 Host reset
 ----------
@@ -1152,9 +1176,9 @@ Host reset
   writes had not been issued wait in staging and are written once the host
   link is up.
 * ``db_ready`` and ``net_rx_ready`` are low until the host link is up. The
-  link falls some core cycles after ``host_rst_n``, and a transmit doorbell
-  transferred in between is a message in progress at the reset like any
-  other.
+  link falls within eight core cycles after the host logic enters reset, and
+  a transmit doorbell transferred in between is a message in progress at the
+  reset like any other.
   Acknowledgments from the peer are still taken, although
   ``net_tx_ack_ready`` may be low while the 64 slots are checked, and puts
   of chunks that are already ready may still be sent.
@@ -1174,7 +1198,9 @@ Core reset
 * The host side stops issuing. An AR or AW already presented stays valid until
   it is taken. The remaining beats of any write burst whose AW was presented
   are sent, with ``WSTRB`` zero except on at most two beats that were
-  already held at the port. Outstanding read data and write responses are
+  already held at the port. The host side presents no new AR or AW, and no W
+  beat with a strobe set beyond those two, later than five host cycles after
+  the core logic enters reset. Outstanding read data and write responses are
   taken and dropped (``axi_rready`` and ``axi_bready`` high). The host side
   then reports idle and the crossings are cleared.
 * A put cut by the reset is not completed. ``net_tx_valid`` falls inside the
@@ -1183,11 +1209,11 @@ Core reset
   beats after the reset up to the next ``net_rx_sop`` are dropped without an
   acknowledgment, because their header was lost.
 * The first acknowledgment on ``net_rx_ack_*`` after the reset is a reset
-  notice (`Reset notice`_). It is presented within a few cycles of the end
-  of the reset, ahead of any other acknowledgment, and tells the peer to free
-  the slots of every put that the reset lost, the cut one included. A notice
-  also follows the reset at power-up, and a peer with nothing outstanding
-  ignores it.
+  notice (`Reset notice`_). It is presented within two cycles after the core
+  logic runs again, ahead of any other acknowledgment, and tells the peer to
+  free the slots of every put that the reset lost, the cut one included. A
+  notice also follows the reset at power-up, and a peer with nothing
+  outstanding ignores it.
 * Abort puts still owed for transmit messages are forgotten with the
   messages. The first put after the reset is a notice put
   (`Reset notice put`_), which ends every receive message at the peer that

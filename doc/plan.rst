@@ -783,9 +783,11 @@ of a tree of at most 350 ps costs up to 35 ps more. That leaves
 850 ps a cycle. The same sum for ``host_clk`` gives about 800 ps.
 
 The SRAM and regfile views have typical timing only (218 ps from clock to read
-data and 50 ps setup and hold at every corner). We add 10% at SS, 240 ps and
-55 ps, and every figure that rests on them is an estimate until a real view is
-available.
+data and 50 ps setup and hold at every corner). The constraints of both modes
+make the macros' delays 10% longer for setup and 10% shorter for hold, and
+their setup and hold checks 10% longer, so a read takes 240 ps for setup and
+196 ps for hold, and every check 55 ps. Every figure that rests on these views
+is an estimate until a real view is available.
 
 Chunk-state loop
 ----------------
@@ -935,9 +937,42 @@ aligned source. Merging the boundary beat across chunks would need a residue
 of 256 bits per slot (64 x 256 flops), because bursts of different slots return
 in any order and the staging macros have no byte mask.
 
-The receive chunk table needs an entry for every chunk whose writes wait for a
-response. At 30 GB/s and 500 ns that is 469 / 16 = 29.3 chunks, so it has 32
-entries, and each entry may have two bursts outstanding.
+Receive chunk table
+-------------------
+
+A receive put holds its entry in the RX chunk table, and with it its staging
+chunk, from its first beat until its acknowledgment leaves the table. At one
+beat per cycle a put of 16 beats arrives every 16 cycles, so 32 entries keep
+``net_rx_ready`` high while an entry lives at most 32 x 16 = 512 cycles. Its
+life is the host's write latency (last W beat to B response) and about 52
+cycles in the engine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Cycles
+   * - Take the 16 beats and write the last one to staging
+     - 18
+   * - Fill, select and issue the chunk, 16 beats into the W FIFO
+     - 20
+   * - W crossing, up to the last W beat at the port
+     - 5
+   * - B crossing, response and acknowledgment stage
+     - 9
+   * - Engine total
+     - 52
+   * - Left for the write latency, 512 - 52
+     - 460 (490 ns)
+
+Write responses within 490 ns therefore keep ``net_rx_ready`` high. At 500 ns
+(469 cycles) an entry lives about 521 cycles, and the intake waits for a free
+entry now and then. At the port's 25 GB/s a put arrives every 19.2 cycles and
+32 entries allow 614 cycles, so receive line rate still holds at 500 ns.
+Shorter puts arrive more often but hold their entries as long, so they are
+taken at no more than 32 per entry life. An entry may have two bursts
+outstanding, for a chunk split at a page.
 
 Utilization and outline
 -----------------------
