@@ -105,7 +105,8 @@ $(VIEW_CHECK)/physical.done: $(VIEW_DIR)/abstract.done scripts/views/check_physi
 	  status=$$?; grep -E '^(error|CHECK|build|/)' $(VIEW_CHECK)/check_physical.log; grep -q '^CHECK PASS' $(VIEW_CHECK)/check_physical.log && exit $$status
 	touch $@
 
-# Each read-back must fail on a broken view: the abstract cut in half, and a
+# Each read-back must fail on a broken view: the abstract cut in half, the
+# abstract with an obstruction over the whole die, keep-out included, and a
 # constraint view that names an instance the netlist does not have
 VIEW_SELFTEST = $(VIEW_DIR)/selftest
 views-selftest: $(VIEW_DIR)/abstract.done $(VIEW_DIR)/lib/tailwind_rve_func_TT.lib $(VIEW_DIR)/sdc/tailwind_rve_func_TT.sdc
@@ -115,9 +116,15 @@ views-selftest: $(VIEW_DIR)/abstract.done $(VIEW_DIR)/lib/tailwind_rve_func_TT.l
 	  VIEW_SDC=$(FUNC_SDC) VIEW_WORK=$(VIEW_SELFTEST) VIEW_ARCS=$(VIEW_SELFTEST)/model.arcs VIEW_PORTS='$(VIEW_PORTS_func)' \
 	  $(VIEW_OPENROAD) scripts/views/check_abstract.tcl > $(VIEW_SELFTEST)/truncated_lef.log 2>&1; \
 	  grep -E '^(error|CHECK)' $(VIEW_SELFTEST)/truncated_lef.log; grep -q '^CHECK FAIL' $(VIEW_SELFTEST)/truncated_lef.log
+	awk '/^  SIZE /{width = $$2; height = $$4} /^    LAYER OVERLAP ;/{print "    LAYER M5 ;"; printf "     RECT  0 0 %s %s ;\n", width, height} {print}' \
+	  $(VIEW_DIR)/tailwind_rve.lef > $(VIEW_SELFTEST)/keepout_obstructed.lef
+	VIEW_LEF=$(VIEW_SELFTEST)/keepout_obstructed.lef VIEW_LIB=$(VIEW_DIR)/lib/tailwind_rve_func_TT.lib VIEW_NETLIST=$(VIEW_DIR)/tailwind_rve.v \
+	  VIEW_SDC=$(FUNC_SDC) VIEW_WORK=$(VIEW_SELFTEST) VIEW_ARCS=$(VIEW_SELFTEST)/model.arcs VIEW_PORTS='$(VIEW_PORTS_func)' \
+	  $(VIEW_OPENROAD) scripts/views/check_abstract.tcl > $(VIEW_SELFTEST)/keepout_obstructed.log 2>&1; \
+	  grep -E '^(error|CHECK)' $(VIEW_SELFTEST)/keepout_obstructed.log; grep -q '^error: a M5 obstruction .* reaches into the keep-out' $(VIEW_SELFTEST)/keepout_obstructed.log
 	{ cat $(VIEW_DIR)/sdc/tailwind_rve_func_TT.sdc; echo "set_false_path -from [get_cells {u_no_such_instance}]"; } > $(VIEW_SELFTEST)/unmatched.sdc
 	VIEW_CORNER=TT VIEW_NETLIST=$(VIEW_DIR)/tailwind_rve.v VIEW_SDC=$(VIEW_SELFTEST)/unmatched.sdc \
 	  VIEW_SPEF=$(VIEW_DIR)/spef/tailwind_rve_TT.spef VIEW_WORK=$(VIEW_SELFTEST) \
 	  sta -no_splash -exit -threads 2 scripts/views/check_netlist.tcl > $(VIEW_SELFTEST)/unmatched_sdc.log 2>&1; \
 	  grep -E '^(error|CHECK)' $(VIEW_SELFTEST)/unmatched_sdc.log; grep -q '^CHECK FAIL' $(VIEW_SELFTEST)/unmatched_sdc.log
-	@echo "views-selftest: both read-backs failed on their broken views"
+	@echo "views-selftest: the read-backs failed on all three broken views"

@@ -47,8 +47,9 @@ if {[catch {
   # Abstract
   # write_abstract_lef obstructs the whole outline on every layer that holds a
   # shape. That would cover the M9 supply pins and leave nothing for the chip's
-  # grid, so M8, M9 and Pad are rewritten below: the block's own M8 straps, and
-  # the keep-out on every routing and cut layer.
+  # grid, so M8, M9 and Pad are rewritten below with the block's own M8 straps.
+  # The keep-out belongs to the chip's monitor, so every obstruction is cut
+  # back to the outline without it, and an OVERLAP polygon gives that outline.
   set raw $out_dir/tailwind_rve.raw.lef
   write_abstract_lef -bloat_occupied_layers $raw
 
@@ -56,6 +57,24 @@ if {[catch {
     global microns
     return [format "     RECT  %.3f %.3f %.3f %.3f ;" [expr {$x0 / $microns}] [expr {$y0 / $microns}] \
       [expr {$x1 / $microns}] [expr {$y1 / $microns}]]
+  }
+
+  # Parts of a rectangle outside the north-east keep-out
+  proc outside_keepout {x0 y0 x1 y1} {
+    global keepout_x0 keepout_y0
+    set parts {}
+    if {$y0 < $keepout_y0} {
+      lappend parts [list $x0 $y0 $x1 [expr {min($y1, $keepout_y0)}]]
+    }
+    if {$y1 > $keepout_y0 && $x0 < $keepout_x0} {
+      lappend parts [list $x0 [expr {max($y0, $keepout_y0)}] [expr {min($x1, $keepout_x0)}] $y1]
+    }
+    return $parts
+  }
+
+  proc inside_keepout {x0 y0 x1 y1} {
+    global keepout_x0 keepout_y0
+    return [expr {$x1 > $keepout_x0 && $y1 > $keepout_y0}]
   }
 
   set rewritten {M8 M9 Pad}
@@ -69,21 +88,19 @@ if {[catch {
         if {[$box isVia]} {
           continue
         }
-        if {[[$box getTechLayer] getName] eq "M8"} {
-          dict lappend obstructions M8 [rect_text [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        set layer [[$box getTechLayer] getName]
+        if {[inside_keepout {*}$rect]} {
+          error "[$net getName] has a $layer shape $rect in the keep-out"
+        }
+        if {$layer eq "M8"} {
+          dict lappend obstructions M8 [rect_text {*}$rect]
         }
       }
     }
   }
   if {![dict exists $obstructions M8]} {
     error "no M8 supply strap found"
-  }
-  set keepout_layers 0
-  foreach layer [$tech getLayers] {
-    if {[$layer getType] in {ROUTING CUT}} {
-      dict lappend obstructions [$layer getName] [rect_text {*}$keepout]
-      incr keepout_layers
-    }
   }
 
   set input [open $raw r]
@@ -98,19 +115,34 @@ if {[catch {
 
   set kept {}
   set layer ""
+  set cut 0
   foreach line [lrange $lines [expr {$start + 1}] [expr {$end - 1}]] {
     if {[regexp {^\s*LAYER (\S+) ;} $line -> layer]} {
-      if {$layer in $rewritten} {
-        continue
+      if {$layer ni $rewritten} {
+        lappend kept $line
       }
-      lappend kept $line
-    } elseif {$layer ni $rewritten} {
-      lappend kept $line
+    } elseif {$layer in $rewritten} {
+      continue
+    } elseif {[regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x0 y0 x1 y1]} {
+      set rect [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $microns)}}]
+      if {[inside_keepout {*}$rect]} {
+        incr cut
+      }
+      foreach part [outside_keepout {*}$rect] {
+        lappend kept [rect_text {*}$part]
+      }
+    } elseif {[string trim $line] ne ""} {
+      error "unexpected line in the OBS section: $line"
     }
   }
   foreach {layer rects} $obstructions {
     lappend kept "    LAYER $layer ;" {*}$rects
   }
+
+  # Outline without the keep-out, last because a kit without an OVERLAP layer skips it
+  set outline [lmap value [list 0 0 [$die xMax] 0 [$die xMax] $keepout_y0 $keepout_x0 $keepout_y0 \
+    $keepout_x0 [$die yMax] 0 [$die yMax]] {format %.3f [expr {$value / $microns}]}]
+  lappend kept "    LAYER OVERLAP ;" "     POLYGON  [join $outline { }] ;"
 
   set output [open $out_dir/tailwind_rve.lef w]
   puts -nonewline $output [join [concat [lrange $lines 0 $start] $kept [lrange $lines $end end]] \n]
@@ -123,10 +155,19 @@ if {[catch {
     if {[$bterm getSigType] in {POWER GROUND}} {
       foreach bpin [$bterm getBPins] {
         foreach box [$bpin getBoxes] {
+          if {[inside_keepout [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+            error "supply pin [$bterm getName] is in the keep-out"
+          }
           dict lappend supply [$bterm getName] [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
       }
       continue
+    }
+    foreach bpin [$bterm getBPins] {
+      set pin_box [$bpin getBBox]
+      if {[inside_keepout [$pin_box xMin] [$pin_box yMin] [$pin_box xMax] [$pin_box yMax]]} {
+        error "pin [$bterm getName] is in the keep-out"
+      }
     }
     set box [[lindex [$bterm getBPins] 0] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -153,8 +194,9 @@ if {[catch {
     puts [format "SUPPLY %s %d straps on %s, width %s um, x %.2f to %.2f um, pitch %.2f um, lengths %s um" $name [llength $shapes] \
       [join $layers ,] [join $widths ,] [lindex $starts 0] [lindex $starts end] [expr {[lindex $starts 1] - [lindex $starts 0]}] [join $lengths ,]]
   }
-  puts [format "keep-out %.3f %.3f %.3f %.3f um on %d layers" [expr {$keepout_x0 / $microns}] [expr {$keepout_y0 / $microns}] \
-    [expr {$keepout_x1 / $microns}] [expr {$keepout_y1 / $microns}] $keepout_layers]
+  puts [format "keep-out %.3f %.3f %.3f %.3f um left out of the outline, %d obstructions cut back" \
+    [expr {$keepout_x0 / $microns}] [expr {$keepout_y0 / $microns}] [expr {$keepout_x1 / $microns}] \
+    [expr {$keepout_y1 / $microns}] $cut]
   puts "ABSTRACT PASS"
 
 } message]} {

@@ -58,45 +58,56 @@ if {[catch {
     puts "$supply: $shapes shapes on M9"
   }
 
-  # Obstructions: the whole outline on M1 to M7, the keep-out on every routing and cut layer
+  # Outline: the OVERLAP polygon of the LEF text, the die without a square in
+  # the north-east corner. The kit's technology LEF has no OVERLAP layer, so
+  # OpenROAD skips the polygon and the text is read here.
+  set input [open $env(VIEW_LEF) r]
+  set text [read $input]
+  close $input
+  if {![regexp {LAYER OVERLAP ;\s*POLYGON\s+([^;]*);} $text -> points]} {
+    error "no OVERLAP polygon in the abstract"
+  }
+  set points [lmap value $points {expr {round($value * 1000)}}]
+  if {[llength $points] != 12} {
+    error "the outline has [expr {[llength $points] / 2}] corners, not 6"
+  }
+  lassign $points ax ay bx by cx cy dx dy ex ey fx fy
+  set x0 $dx
+  set y0 $dy
+  if {[list $ax $ay $bx $by $cx $cy $ex $ey $fx $fy] ne [list 0 0 $width 0 $width $y0 $x0 $height 0 $height]
+      || $x0 <= 0 || $y0 <= 0 || $width - $x0 != $height - $y0} {
+    error "the outline [join $points { }] is not the [expr {$width / 1000.0}] x [expr {$height / 1000.0}] um outline without a north-east square"
+  }
+  set x1 $width
+  set y1 $height
+
+  # Obstructions: M1 to M7 over the outline, nothing in the keep-out
   set boxes [dict create]
   foreach box [$master getObstructions] {
-    dict lappend boxes [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set layer [[$box getTechLayer] getName]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] bx0 by0 bx1 by1
+    if {$bx1 > $x0 && $by1 > $y0} {
+      error "a $layer obstruction ($bx0 $by0 $bx1 $by1) reaches into the keep-out"
+    }
+    dict lappend boxes $layer [list $bx0 $by0 $bx1 $by1]
   }
   foreach layer {M1 M2 M3 M4 M5 M6 M7} {
-    if {![dict exists $boxes $layer] || [list 0 0 $width $height] ni [dict get $boxes $layer]} {
-      error "$layer is not obstructed over the whole outline"
+    if {![dict exists $boxes $layer] || [list 0 0 $width $y0] ni [dict get $boxes $layer]
+        || [list 0 $y0 $x0 $height] ni [dict get $boxes $layer]} {
+      error "$layer is not obstructed over the outline without the keep-out"
     }
   }
-  set keepout ""
-  foreach box [dict get $boxes M9] {
-    lassign $box x0 y0 x1 y1
-    if {$x1 == $width && $y1 == $height && $x1 - $x0 == $y1 - $y0} {
-      set keepout $box
-    }
-  }
-  if {$keepout eq ""} {
-    error "no square keep-out in the north-east corner on M9"
-  }
-  lassign $keepout x0 y0 x1 y1
-  set layers 0
-  foreach layer [[[ord::get_db] getTech] getLayers] {
-    if {[$layer getType] ni {ROUTING CUT}} {
-      continue
-    }
-    set covered 0
-    foreach box [expr {[dict exists $boxes [$layer getName]] ? [dict get $boxes [$layer getName]] : {}}] {
-      lassign $box bx0 by0 bx1 by1
-      if {$bx0 <= $x0 && $by0 <= $y0 && $bx1 >= $x1 && $by1 >= $y1} {
-        set covered 1
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box xMax] > $x0 && [$box yMax] > $y0} {
+          error "pin [$mterm getName] has a shape in the keep-out"
+        }
       }
     }
-    if {!$covered} {
-      error "the keep-out is not obstructed on [$layer getName]"
-    }
-    incr layers
   }
-  puts [format "keep-out %.2f um square, obstructed on %d layers" [expr {($x1 - $x0) / 1000.0}] $layers]
+  puts [format "keep-out %.2f um square left out of the outline, with no obstruction or pin in it" \
+    [expr {($x1 - $x0) / 1000.0}]]
 
   # Signal pins against the netlist
   set lef_pins {}
