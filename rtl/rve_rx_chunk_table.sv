@@ -15,6 +15,10 @@ module rve_rx_chunk_table (
   input  logic [9:0]  intake_bytes,
   input  logic        intake_abort,
 
+  // put cut by a new sop
+  input  logic        cut_write,
+  input  logic [4:0]  cut_entry,
+
   // look-up result
   input  logic        lookup_write,
   input  logic [4:0]  lookup_entry,
@@ -89,6 +93,7 @@ module rve_rx_chunk_table (
     logic        two_bursts;
     logic        error;
     logic        abort;
+    logic        dropped;
 
     // header fields
     rve_clock_gate u_intake_gate (
@@ -134,6 +139,15 @@ module rve_rx_chunk_table (
       end
     end
 
+    // A dropped entry misses its message and counts as an abort, so nothing is written, acknowledged or counted.
+    always_ff @(posedge core_clk) begin
+      if (intake_write && intake_entry == 5'(entry)) begin
+        dropped <= 1'b0;
+      end else if (cut_write && cut_entry == 5'(entry)) begin
+        dropped <= 1'b1;
+      end
+    end
+
     assign msg_all[entry] = msg;
     assign chunk_all[entry] = chunk;
     assign slot_all[entry] = slot;
@@ -142,10 +156,10 @@ module rve_rx_chunk_table (
     assign bytes_all[entry] = bytes;
     assign line_all[entry] = line;
     assign tag_all[entry] = tag;
-    assign hit_all[entry] = hit;
+    assign hit_all[entry] = hit && !dropped;
     assign two_bursts_all[entry] = two_bursts;
     assign error_all[entry] = error;
-    assign abort_all[entry] = abort;
+    assign abort_all[entry] = abort || dropped;
   end
 
   // read ports

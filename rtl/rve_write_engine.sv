@@ -161,6 +161,7 @@ module rve_write_engine (
   logic [7:0] notice_msg;
   logic       walk_alloc;
   logic       walk_done;
+  logic       put_cut;
 
   // A beat outside any put is dropped, and lines past the sixteenth wrap inside their own chunk.
   assign port_stray = !port_sop && !intake_open;
@@ -172,6 +173,11 @@ module rve_write_engine (
                      && !notice_walking;
   assign port_advance = port_to_hold || (port_valid && port_stray);
   assign chunk_alloc = port_to_hold && port_sop;
+
+  // A new sop before eop means the sender was reset inside its put. The open entry stays in the ring, marked dropped,
+  // and passes every stage without a write, an acknowledgment or a completion. No write of a put is issued before
+  // its last line, so nothing of the cut put reaches the host.
+  assign put_cut = chunk_alloc && intake_open;
 
   assign port_valid_next = port_take || (port_valid && !port_advance);
   assign intake_open_next = port_to_hold ? !port_eop : intake_open;
@@ -833,6 +839,8 @@ module rve_write_engine (
     .intake_last          (port_hdr[31] && !notice_walking),
     .intake_bytes         (port_hdr[41:32]),
     .intake_abort         (port_hdr[41:32] == 10'd0 || notice_walking),
+    .cut_write            (put_cut),
+    .cut_entry            (alloc_ptr[4:0] - 5'd1),
     .lookup_write         (sum_valid),
     .lookup_entry         (answered_ptr[4:0]),
     .lookup_line          (lookup_line),
@@ -879,6 +887,19 @@ module rve_write_engine (
   logic       read_bank_next;
   logic       read_idle_next;
   logic [1:0] hold_free_next;
+  logic       stream_open;
+  logic       stream_open_next;
+
+  // A cleared rx_enable lowers ready only between puts, so the put in hand is taken to its last beat.
+  assign stream_open_next = port_take ? (net_rx_sop || stream_open) && !net_rx_eop : stream_open;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      stream_open <= 1'b0;
+    end else begin
+      stream_open <= stream_open_next;
+    end
+  end
 
   assign next_sop = port_take ? net_rx_sop : port_sop;
   assign next_bank = !next_sop && intake_beat_next[0];
@@ -902,7 +923,7 @@ module rve_write_engine (
     if (core_reset) begin
       intake_ready <= 1'b0;
     end else begin
-      intake_ready <= cfg_rx_enable && host_link_up && room_next;
+      intake_ready <= (cfg_rx_enable || stream_open_next) && host_link_up && room_next;
     end
   end
 
