@@ -797,8 +797,8 @@ A receive put follows the same beat format. The peer may leave cycles with
 * A notice put (``bytes`` 0, ``last`` clear) ends every started receive
   message (`Reset notice put`_) and is neither written nor acknowledged.
 * A put cut by a new ``net_rx_sop`` before its ``eop``, as a sender does at
-  its core reset, is dropped, so nothing of it is written and it is not
-  acknowledged.
+  its core reset, is dropped, so nothing of it is written, it is not
+  acknowledged and it does not start its message.
 
 A chunk is acknowledged to the peer on ``net_rx_ack_*`` with the put's
 ``slot``, ``gen`` and ``bytes`` once the responses of all of its writes have
