@@ -6,7 +6,8 @@
 // register file read, a one-cycle update with a bypass against the slot
 // written last, and a write on the next edge. Busy slots, free staging chunks
 // and the generation of each slot's last sent put are kept in flops beside it,
-// so the read engine can allocate without waiting for the register file.
+// so the read engine can allocate without waiting for the register file, and
+// a live bit per slot says whether its word belongs to the current chunk.
 module rve_chunk_state (
   input  logic        core_clk,
   input  logic        core_reset,
@@ -117,6 +118,8 @@ module rve_chunk_state (
 
   // slot and staging flops
   logic [63:0] busy_q;
+  logic [63:0] live_q;
+  logic [63:0] slot_opened;
   logic [63:0] sent_gen_q;
   logic [31:0] stage_free_q;
   logic [63:0] slot_taken;
@@ -205,7 +208,7 @@ module rve_chunk_state (
   logic        bypass_hit;
   slot_word_t  current;
   slot_word_t  word;
-  logic        slot_busy;
+  logic        slot_live;
   logic [15:0] credit_landed;
   logic [16:0] credit_difference;
   logic [15:0] credit_acked;
@@ -532,7 +535,7 @@ module rve_chunk_state (
   // copy of the last word written replaces it.
   assign bypass_hit = last_write_q & (last_slot_q == ev_slot_q);
   assign current = bypass_hit ? last_word_q : slot_word_t'(regfile_read_data[WORD_BITS-1:0]);
-  assign slot_busy = busy_q[ev_slot_q];
+  assign slot_live = live_q[ev_slot_q];
   assign credit_landed = current.credit + {6'd0, ev_bytes_q};
   assign credit_difference = {1'b0, current.credit} - {7'd0, ev_bytes_q};
   assign credit_acked = credit_difference[16] ? 16'd0 : credit_difference[15:0];
@@ -566,7 +569,7 @@ module rve_chunk_state (
         // A read error aborts the slot only after its last burst, because a
         // burst still in flight would land in a staging chunk that is free.
         EVENT_FILL: begin
-          if (slot_busy & (current.state == SLOT_FILLING) & (current.bursts != 2'd0)) begin
+          if (slot_live & (current.state == SLOT_FILLING) & (current.bursts != 2'd0)) begin
             write           = 1'b1;
             word.credit     = credit_landed;
             word.bursts     = current.bursts - 2'd1;
@@ -591,7 +594,7 @@ module rve_chunk_state (
         // The acknowledgment may have come first, in which case the credit
         // is already zero and the slot is freed here.
         EVENT_SENT: begin
-          if (slot_busy & (current.state == SLOT_READY)) begin
+          if (slot_live & (current.state == SLOT_READY)) begin
             write         = 1'b1;
             release_stage = 1'b1;
             if (current.credit == 16'd0) begin
@@ -606,7 +609,7 @@ module rve_chunk_state (
         end
 
         EVENT_DISCARD: begin
-          if (slot_busy & (current.state == SLOT_READY)) begin
+          if (slot_live & (current.state == SLOT_READY)) begin
             write          = 1'b1;
             word.state     = SLOT_FREE;
             release_slot   = 1'b1;
@@ -617,7 +620,7 @@ module rve_chunk_state (
         end
 
         EVENT_ABORT: begin
-          if (slot_busy & (current.state == SLOT_FILLING)) begin
+          if (slot_live & (current.state == SLOT_FILLING)) begin
             write          = 1'b1;
             word.state     = SLOT_FREE;
             release_slot   = 1'b1;
@@ -632,7 +635,7 @@ module rve_chunk_state (
           // Only a sent slot takes an acknowledgment. The sent event always reaches this
           // pipeline first, because it is queued a cycle after the last beat and acks wait
           // behind every queued sent event.
-          if (slot_busy & (current.gen == ev_gen_q) & (current.state == SLOT_SENT)) begin
+          if (slot_live & (current.gen == ev_gen_q) & (current.state == SLOT_SENT)) begin
             write           = 1'b1;
             word.credit     = credit_acked;
             word.peer_error = current.peer_error | ev_error_q;
@@ -648,7 +651,7 @@ module rve_chunk_state (
         end
 
         EVENT_NOTICE: begin
-          if (slot_busy & (current.state == SLOT_SENT)) begin
+          if (slot_live & (current.state == SLOT_SENT)) begin
             write           = 1'b1;
             word.state      = SLOT_FREE;
             word.peer_error = 1'b1;
@@ -666,6 +669,21 @@ module rve_chunk_state (
 
   assign slot_released = release_slot ? (64'd1 << ev_slot_q) : 64'd0;
   assign stage_released = release_stage ? (32'd1 << current.stage) : 32'd0;
+
+  // live slots
+  // A slot is live from the write of its open event until it is freed. The
+  // register file keeps its words over a core reset and holds anything at
+  // power-up, and a slot is busy a cycle or more before its open event writes
+  // it, so the update trusts a word only when its slot is live.
+  assign slot_opened = (ev_valid_q & (ev_kind_q == EVENT_OPEN)) ? (64'd1 << ev_slot_q) : 64'd0;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      live_q <= '0;
+    end else begin
+      live_q <= (live_q | slot_opened) & ~slot_released;
+    end
+  end
 
   rve_clock_gate u_last_word_gate (
     .clk         (core_clk),
