@@ -90,8 +90,9 @@ the design as it stood by their directed tests, and then fixed.
        slot twice.
      - serious
      - Generation bit per slot in the header and the acknowledgment,
-       changed only when the slot carries a put. Busy vector in flops,
-       cleared by core reset. An acknowledgment is accepted only for a sent
+       changed only when the slot carries a put. Busy and live vectors in
+       flops, cleared by core reset; the live bit is set by the slot's alloc
+       write. An acknowledgment is accepted only for a sent
        put of the same generation, and the rest are dropped and counted. The
        peer delivers every acknowledgment of a put before the second later
        put on the slot.

@@ -159,6 +159,12 @@ before the alloc event reaches the arbiter, so the allocator never offers one
 slot twice, and it is cleared by the write of the event that frees the slot
 and by core reset.
 
+A second vector of 64 flops marks the live slots. It is set by the regfile
+write of the slot's alloc event and cleared with the busy bit and by core
+reset. The regfile keeps its words over a core reset and holds anything at
+power-up, and a slot is busy a cycle or more before its alloc event writes
+it, so every other event acts on a slot only when it is live.
+
 Each slot has a generation bit, carried in the put header and in the
 acknowledgment. It changes only when the slot carries a put: a new chunk gets
 the inverse of the generation of the slot's last sent put. We keep that
@@ -170,7 +176,7 @@ aborted or discarded leaves the generation as it was. Flipping at every
 allocation, as first planned, lets a held duplicate free a live chunk after an
 aborted use of the slot (P3 in `Model checking`_).
 
-An acknowledgment is accepted only for a busy slot in state sent with the same
+An acknowledgment is accepted only for a live slot in state sent with the same
 generation. Anything else is dropped and counted in ACK_DROPPED. Accepting it
 in state ready as well would let a stale duplicate empty the credit of a chunk
 that has not been sent yet (P4). The rule costs nothing, because the sent
@@ -234,7 +240,7 @@ notice (an acknowledgment of 0 bytes) ahead of anything else after its reset,
 and this engine does the same on ``net_rx_ack`` after its own.
 
 When the notice reaches the head of the acknowledgment queue, the chunk-state
-engine walks the 64 slots at acknowledgment priority and frees every busy slot
+engine walks the 64 slots at acknowledgment priority and frees every live slot
 in state sent, with status 3 for its message. The walk takes the notice off
 the queue when it passes slot 63, so later acknowledgments wait behind it.
 The put that the peer's reset cut may still be open on our stream, because
@@ -1413,7 +1419,8 @@ and the RTL must follow them.
 #. Every unsent chunk of an aborted message is discarded, earlier ones
    included.
 #. ``WINDOW`` stays below the 32 staging chunks.
-#. Busy is set at allocation, not at the regfile write.
+#. Busy is set at allocation, not at the regfile write. Every other event
+   checks the live bit, which is set at that write.
 #. The update result is written on the edge that ends the update cycle, which
    the one-deep bypass needs.
 #. The put builder's pulses cannot wait, so they are queued. The model needs
@@ -1437,7 +1444,11 @@ so the reset of the bypass register and the loss of an event in flight at a
 core reset are covered only by the core-reset runs. The protocol model treats
 a send and its effect on the slot as one step, and the RTL keeps the
 generation of a sent put in flops flipped by the sent pulse itself to stay
-close to that.
+close to that. The pipeline model also grants an alloc in the cycle that the
+slot is taken and starts from free words, so the cycles between the take and
+the alloc write, and a regfile that keeps its words over a reset or starts
+with garbage, are covered only by the runs ``stale_ack`` and
+``stale_notice``.
 
 The reset notice, the abort put and the notice put are in the protocol model
 but not in the pipeline model. The notice walk shares the pipeline and its
