@@ -302,20 +302,22 @@ module rve_read_align (
   logic [1:0]        written;
   logic              emit_free;
 
-  logic              fill_wait_valid;
-  logic [1:0]        fill_wait_mask;
-  logic [5:0]        fill_wait_slot;
-  logic [9:0]        fill_wait_bytes;
-  logic              fill_wait_error;
+  logic [1:0]        fill_wait_valid;
+  logic [1:0][1:0]   fill_wait_mask;
+  logic [1:0][5:0]   fill_wait_slot;
+  logic [1:0][9:0]   fill_wait_bytes;
+  logic [1:0]        fill_wait_error;
   logic              fill_post;
-  logic              fill_free;
+  logic              fill_room_one;
+  logic              fill_room_two;
 
   assign reader_bank[0] = stage_read_enable && !stage_read_line[0];
   assign reader_bank[1] = stage_read_enable && stage_read_line[0];
   assign written        = hold_full & ~reader_bank;
   assign emit_free      = !hold_full[residue_line[0]] || written[residue_line[0]];
-  assign fill_post      = fill_wait_valid && (fill_wait_mask & ~written) == 2'b00;
-  assign fill_free      = !fill_wait_valid || fill_post;
+  assign fill_post      = fill_wait_valid[0] && (fill_wait_mask[0] & ~written) == 2'b00;
+  assign fill_room_one  = !fill_wait_valid[1];
+  assign fill_room_two  = !fill_wait_valid[0];
 
   // merge control
   logic       refill_capture;
@@ -323,14 +325,14 @@ module rve_read_align (
   logic [3:0] refill_line;
   logic       continues;
   logic       needs_refill;
-  logic       fill_conflict;
+  logic       residue_fill;
   logic       emit;
   logic       emit_merged;
   logic       consume;
   logic       flush_only;
   logic       refill_read;
-  logic       fill_enter;
-  logic       fill_from_residue;
+  logic       residue_fill_enter;
+  logic       beat_fill_enter;
 
   // The continuation check also names the line, so a stale residue of an aborted and reused slot never merges.
   assign continues = s2_valid && !s2_drop && !s2_first_chunk && residue_valid && residue_partial
@@ -339,39 +341,43 @@ module rve_read_align (
   // A page-split chunk whose second burst did not follow its first at once left its partial line in staging.
   assign needs_refill = s2_valid && !s2_drop && s2_first_burst && !s2_first_chunk && s2_offset != 5'd0 && !continues;
 
-  assign fill_conflict = residue_valid && residue_fill_valid && fill_now;
+  assign residue_fill  = residue_valid && residue_fill_valid;
   assign refill_line   = 4'(s2_beat - 5'd1);
   assign refill_bank   = refill_line[0];
 
+  // The residue can hold a chunk's closing line while the beat behind it ends a burst too, as a one-beat burst at
+  // a page split does. Both fills then enter the two-entry fill wait in one cycle, the residue's first, so the read
+  // data never waits for the older fill to post. Room in the fill wait counts held entries only and ignores a post in
+  // the same cycle, to keep the post logic off the path to r_ready.
   always_comb begin
-    emit              = 1'b0;
-    emit_merged       = 1'b0;
-    consume           = 1'b0;
-    flush_only        = 1'b0;
-    refill_read       = 1'b0;
-    fill_enter        = 1'b0;
-    fill_from_residue = 1'b0;
+    emit               = 1'b0;
+    emit_merged        = 1'b0;
+    consume            = 1'b0;
+    flush_only         = 1'b0;
+    refill_read        = 1'b0;
+    residue_fill_enter = 1'b0;
+    beat_fill_enter    = 1'b0;
 
     if (refill_capture) begin
       consume = 1'b0;
     end else if (s2_valid && s2_drop) begin
-      consume    = !s2_last_burst || fill_free;
-      fill_enter = consume && s2_last_burst;
+      consume         = !s2_last_burst || fill_room_one;
+      beat_fill_enter = consume && s2_last_burst;
     end else if (continues) begin
-      consume     = emit_free && (!fill_now || fill_free);
-      emit        = consume;
-      emit_merged = 1'b1;
-      fill_enter  = consume && fill_now;
-    end else if (s2_valid && !needs_refill && !fill_conflict) begin
-      fill_from_residue = residue_valid && residue_fill_valid;
-      consume           = (!residue_valid || emit_free) && (!(fill_now || fill_from_residue) || fill_free);
-      emit              = consume && residue_valid;
-      fill_enter        = consume && (fill_now || fill_from_residue);
+      consume         = emit_free && (!fill_now || fill_room_one);
+      emit            = consume;
+      emit_merged     = 1'b1;
+      beat_fill_enter = consume && fill_now;
+    end else if (s2_valid && !needs_refill) begin
+      consume            = (!residue_valid || emit_free) && (!(fill_now || residue_fill) || fill_room_one)
+                        && (!(fill_now && residue_fill) || fill_room_two);
+      emit               = consume && residue_valid;
+      residue_fill_enter = consume && residue_fill;
+      beat_fill_enter    = consume && fill_now;
     end else if (residue_valid && (s2_valid || !residue_partial)) begin
-      flush_only        = emit_free && (!residue_fill_valid || fill_free);
-      emit              = flush_only;
-      fill_from_residue = 1'b1;
-      fill_enter        = flush_only && residue_fill_valid;
+      flush_only         = emit_free && (!residue_fill_valid || fill_room_one);
+      emit               = flush_only;
+      residue_fill_enter = flush_only && residue_fill_valid;
     end else if (needs_refill) begin
       refill_read = hold_full == 2'b00 && !reader_bank[refill_bank];
     end
@@ -470,36 +476,84 @@ module rve_read_align (
     end
   end
 
-  // fill events
-  logic fill_wait_clk;
-  logic fill_out_clk;
+  // fill wait, head posts first
+  logic       fill_enter_any;
+  logic       fill_enter_both;
+  logic [1:0] fill_kept;
+  logic       head_load;
+  logic       tail_load;
+  logic       head_clk;
+  logic       tail_clk;
 
-  rve_clock_gate u_fill_wait_gate (
+  assign fill_enter_any  = residue_fill_enter || beat_fill_enter;
+  assign fill_enter_both = residue_fill_enter && beat_fill_enter;
+  assign fill_kept       = fill_post ? {1'b0, fill_wait_valid[1]} : fill_wait_valid;
+  assign head_load       = (fill_post && fill_wait_valid[1]) || (!fill_kept[0] && fill_enter_any);
+  assign tail_load       = (fill_kept[0] && fill_enter_any) || fill_enter_both;
+
+  rve_clock_gate u_head_gate (
     .clk         (core_clk),
-    .enable      (fill_enter),
+    .enable      (head_load),
     .reset       (core_reset),
     .test_enable (scan_en),
-    .gated_clk   (fill_wait_clk)
+    .gated_clk   (head_clk)
   );
 
-  always_ff @(posedge fill_wait_clk) begin
-    fill_wait_slot  <= fill_from_residue ? residue_slot : s2_slot;
-    fill_wait_bytes <= fill_from_residue ? residue_fill_bytes : beat_fill_bytes;
-    fill_wait_error <= fill_from_residue ? residue_fill_error : beat_fill_error;
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (core_reset) begin
-      fill_wait_valid <= 1'b0;
-      fill_wait_mask  <= 2'b00;
-    end else if (fill_enter) begin
-      fill_wait_valid <= 1'b1;
-      fill_wait_mask  <= hold_full_next;
+  always_ff @(posedge head_clk) begin
+    if (fill_kept[0]) begin
+      fill_wait_slot[0]  <= fill_wait_slot[1];
+      fill_wait_bytes[0] <= fill_wait_bytes[1];
+      fill_wait_error[0] <= fill_wait_error[1];
+    end else if (residue_fill_enter) begin
+      fill_wait_slot[0]  <= residue_slot;
+      fill_wait_bytes[0] <= residue_fill_bytes;
+      fill_wait_error[0] <= residue_fill_error;
     end else begin
-      fill_wait_valid <= fill_wait_valid && !fill_post;
-      fill_wait_mask  <= fill_wait_mask & ~written;
+      fill_wait_slot[0]  <= s2_slot;
+      fill_wait_bytes[0] <= beat_fill_bytes;
+      fill_wait_error[0] <= beat_fill_error;
     end
   end
+
+  rve_clock_gate u_tail_gate (
+    .clk         (core_clk),
+    .enable      (tail_load),
+    .reset       (core_reset),
+    .test_enable (scan_en),
+    .gated_clk   (tail_clk)
+  );
+
+  always_ff @(posedge tail_clk) begin
+    if (beat_fill_enter) begin
+      fill_wait_slot[1]  <= s2_slot;
+      fill_wait_bytes[1] <= beat_fill_bytes;
+      fill_wait_error[1] <= beat_fill_error;
+    end else begin
+      fill_wait_slot[1]  <= residue_slot;
+      fill_wait_bytes[1] <= residue_fill_bytes;
+      fill_wait_error[1] <= residue_fill_error;
+    end
+  end
+
+  // A new entry waits for every held line, its own and older ones alike.
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      fill_wait_valid <= 2'b00;
+      fill_wait_mask  <= '0;
+    end else begin
+      fill_wait_valid[0] <= fill_kept[0] || fill_enter_any;
+      fill_wait_valid[1] <= fill_kept[1] || tail_load;
+      fill_wait_mask[1]  <= fill_kept[1] ? fill_wait_mask[1] & ~written : hold_full_next;
+      if (fill_kept[0]) begin
+        fill_wait_mask[0] <= (fill_post ? fill_wait_mask[1] : fill_wait_mask[0]) & ~written;
+      end else begin
+        fill_wait_mask[0] <= hold_full_next;
+      end
+    end
+  end
+
+  // fill events
+  logic fill_out_clk;
 
   rve_clock_gate u_fill_out_gate (
     .clk         (core_clk),
@@ -510,9 +564,9 @@ module rve_read_align (
   );
 
   always_ff @(posedge fill_out_clk) begin
-    fill_slot  <= fill_wait_slot;
-    fill_bytes <= fill_wait_bytes;
-    fill_error <= fill_wait_error;
+    fill_slot  <= fill_wait_slot[0];
+    fill_bytes <= fill_wait_bytes[0];
+    fill_error <= fill_wait_error[0];
   end
 
   always_ff @(posedge core_clk) begin
@@ -558,7 +612,7 @@ module rve_read_align (
     if (core_reset) begin
       tx_b_quiet <= 1'b0;
     end else begin
-      tx_b_quiet <= !host_link_up && !s1_valid && !s2_valid && hold_full == 2'b00 && !fill_wait_valid
+      tx_b_quiet <= !host_link_up && !s1_valid && !s2_valid && hold_full == 2'b00 && fill_wait_valid == 2'b00
                  && !refill_capture && !(residue_valid && !residue_partial);
     end
   end
