@@ -253,8 +253,8 @@
   endtask
 
   // Receive put cut after k beats by the sender's notice put, as at the sender's core reset
-  // Whether a cut chunk 0 starts its message is not stated, so the notice may end the message with status 3 or
-  // leave it waiting. A message left waiting is fed again from chunk 0 and must then complete whole.
+  // A cut put does not start its message, so after a cut chunk 0 the notice leaves the message waiting, and the
+  // sender's next life feeds it again from chunk 0.
   task automatic case_rx_cut_put();
     int cut_beats[$] = '{1, 6, 15, 9};
     int cut_chunks[$] = '{0, 0, 0, 1};
@@ -287,12 +287,6 @@
       if (item.record == null) begin
         board.error("rx_cut_put: receive doorbell refused");
         continue;
-      end
-
-      // The board counts a put only at its last beat. For chunk 0 it is told that the message is started, so
-      // that a notice that ends it is accepted, and this is undone below if the notice leaves it waiting.
-      if (chunk == 0) begin
-        item.record.rx_puts = 1;
       end
 
       // cut the put, then watch AW and net_rx_ack until the notice walk is over
@@ -345,7 +339,11 @@
       join
 
       // ended by the notice, or left waiting for the sender's next life
-      if (item.record.completed) begin
+      if (item.record.completed && chunk == 0) begin
+        outcome = "ended by the notice";
+        board.error($sformatf("rx_cut_put: receive message with chunk 0 cut after %0d beats was ended by the notice put; a cut put does not start its message, which must be left waiting",
+                              beats));
+      end else if (item.record.completed) begin
         outcome = "ended by the notice";
         if (item.record.completion_status != STATUS_PEER_ERROR) begin
           board.error($sformatf("rx_cut_put: receive message with chunk %0d cut after %0d beats was ended by the notice put with status %0d, expected 3",
@@ -357,10 +355,6 @@
                               chunk, beats));
       end else begin
         outcome = "left waiting, fed again";
-        item.record.rx_puts = 0;
-        item.record.rx_aborted = 0;
-        item.record.rx_last_seen = 0;
-        board.rx_ended_by_notice--;
         for (int k = 0; k < 3; k++) begin
           rx_put_job job;
           job = make_rx_put(int'(item.desc.msg), k, 512, k == 2);
