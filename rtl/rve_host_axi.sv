@@ -100,10 +100,10 @@ module rve_host_axi (
   logic                core_clear;
   logic                host_active;
   logic                core_active;
+  logic                host_open;
   logic                core_open;
   logic                host_idle;
   logic                core_quiet;
-  logic                link_up_delayed;
   logic                draining;
 
   logic [3:0]          ar_level;
@@ -177,7 +177,8 @@ module rve_host_axi (
     .phase            (host_phase),
     .reset_status     (host_reset_status),
     .clear            (host_clear),
-    .active           (host_active)
+    .active           (host_active),
+    .open             (host_open)
   );
 
   rve_link_control u_core_link (
@@ -189,22 +190,15 @@ module rve_host_axi (
     .phase            (core_phase),
     .reset_status     (core_reset_status),
     .clear            (core_clear),
-    .active           (core_active)
+    .active           (core_active),
+    .open             (core_open)
   );
 
-  // TX and RX may still show quiet from before the link fell, so we wait two cycles first.
-  always_ff @(posedge core_clk) begin
-    link_up_delayed <= core_active;
-  end
-
-  assign core_quiet = tx_quiet && rx_quiet && !core_active && !link_up_delayed;
+  assign core_quiet = tx_quiet && rx_quiet;
   assign host_link_up = core_active;
 
-  // Core-side handshakes also close in the first cycle of a core reset, before the link state sees it.
-  assign core_open = core_active && !core_reset;
-
   // The host drains the bus while it runs and the core does not.
-  assign draining = host_phase == RUN && !host_active && !host_reset;
+  assign draining = host_phase == RUN && !host_open && !host_reset;
 
   // AR crossing
   assign ar_ready = core_open && ar_level != 4'd8;
@@ -225,7 +219,7 @@ module rve_host_axi (
   );
 
   // AR port
-  assign ar_load = host_active && ar_fifo_valid && (!axi_arvalid || axi_arready) && !reads_outstanding[7];
+  assign ar_load = host_open && ar_fifo_valid && (!axi_arvalid || axi_arready) && !reads_outstanding[7];
 
   always_ff @(posedge host_clk) begin
     if (host_reset) begin
@@ -322,7 +316,7 @@ module rve_host_axi (
   );
 
   // AW port
-  assign aw_load = host_active && aw_fifo_valid && (!axi_awvalid || axi_awready)
+  assign aw_load = host_open && aw_fifo_valid && (!axi_awvalid || axi_awready)
                 && !writes_outstanding[7] && burst_count != 3'd4;
 
   always_ff @(posedge host_clk) begin
@@ -432,9 +426,9 @@ module rve_host_axi (
   // While draining, a beat is made up without a read and goes out with zero strobes.
   assign w_pop = axi_wvalid && axi_wready;
   assign w_held_after = {1'b0, axi_wvalid} + {1'b0, w_skid_valid} + {1'b0, w_in_flight} - {1'b0, w_pop};
-  assign w_source = host_active ? w_fifo_available : draining;
+  assign w_source = host_open ? w_fifo_available : draining;
   assign w_issue = burst_count != 3'd0 && w_held_after <= 2'd1 && w_source;
-  assign w_fifo_read_enable = w_issue && host_active;
+  assign w_fifo_read_enable = w_issue && host_open;
 
   always_ff @(posedge host_clk) begin
     if (host_reset) begin
@@ -443,7 +437,7 @@ module rve_host_axi (
       w_in_flight <= w_issue;
     end
     w_in_flight_last <= w_issue_last;
-    w_in_flight_zero <= !host_active;
+    w_in_flight_zero <= !host_open;
   end
 
   // strobes from the byte count

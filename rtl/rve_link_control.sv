@@ -8,7 +8,8 @@ module rve_link_control (
   output logic [1:0] phase,
   output logic       reset_status,
   output logic       clear,
-  output logic       active
+  output logic       active,
+  output logic       open
 );
 
   // Phases step through a Gray sequence, so the far side never samples a false phase.
@@ -20,6 +21,7 @@ module rve_link_control (
   logic [1:0] far_phase_sync;
   logic       far_reset_status_sync;
   logic       reset_status_delayed;
+  logic       active_delayed;
   logic [1:0] phase_next;
 
   rve_sync #(.WIDTH(2)) u_sync_far_phase (
@@ -54,7 +56,9 @@ module rve_link_control (
     end else begin
       case (phase)
         RUN: begin
-          if (far_phase_sync == STOP && quiet) begin
+          // Quiet is read only after two cycles without loads, because it may come from a register that
+          // does not yet show a load made in the cycle before.
+          if (far_phase_sync == STOP && quiet && !active && !active_delayed) begin
             phase_next = STOP;
           end
         end
@@ -80,7 +84,12 @@ module rve_link_control (
   always_ff @(posedge clk) begin
     phase <= phase_next;
     active <= !reset && phase_next == RUN && far_phase_sync == RUN && !far_reset_status_sync;
+    active_delayed <= active;
   end
+
+  // Loads from the crossings stop in the first cycle of this side's reset, or once the far side is seen
+  // leaving RUN, a cycle before active falls.
+  assign open = active && far_phase_sync == RUN && !far_reset_status_sync && !reset;
 
   // CLEAR and WAIT hold this domain's halves cleared
   assign clear = phase[1];
