@@ -434,10 +434,13 @@ one bit at a time, so that the far side sees the reset status before it can
 see RUN.
 
 The host side is quiet when its AXI ports hold nothing and no read or write is
-outstanding. The core side answers only after ``host_link_up`` has been low
-for two cycles and both the transmit and the receive side report quiet. Their
-quiet flags may still show a value from before the link fell, which is why we
-wait the two cycles.
+outstanding. The core side is quiet when both the transmit and the receive
+side report quiet. Every quiet flag is a register, so it may still show a
+value from before a load from a crossing. A side therefore leaves RUN only
+when it is quiet and its crossings have been closed to loads in this cycle and
+the one before. A side's crossings are open only while it is in RUN, out of
+reset, and sees the far side in RUN, so each side stops loading as soon as it
+sees the far side leave RUN.
 
 Host drain
 ----------
