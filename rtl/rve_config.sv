@@ -1,8 +1,9 @@
 // Configuration and status registers in core_clk, reached from the ring node by a toggle handshake.
 // A change of the synchronized request toggle copies the held request into core_clk registers,
 // and the next cycle performs the access, loads the response word and flips the response toggle.
-// While the ring's reset status is up the request toggle is ignored. A core reset reloads the
-// response toggle from the request toggle, so neither reset makes an edge that replays a write.
+// While the ring's reset status is up the request toggle is ignored. A core reset, and a short
+// window after it, reload the response toggle from the request toggle, so a request pending at
+// the reset is answered but not performed, and neither reset makes an edge that replays a write.
 module rve_config (
   input  logic        core_clk,
   input  logic        core_reset,
@@ -47,8 +48,12 @@ module rve_config (
   localparam logic [15:0] ADDRESS_TX_DONE     = 16'h0018;
   localparam logic [15:0] ADDRESS_RX_DONE     = 16'h001C;
 
+  localparam logic [3:0]  RELOAD_CYCLES       = 4'd9;
+
   logic        request_toggle_sync;
   logic        ring_reset_status_sync;
+  logic [3:0]  reload_count;
+  logic        reload;
   logic        accept;
   logic        execute;
   logic        request_write;
@@ -98,7 +103,22 @@ module rve_config (
     .sync_out (ring_reset_status_sync)
   );
 
-  assign accept = !core_reset && !ring_reset_status_sync && !execute
+  // reload window
+  // The node toggles a request 10 ns after its data word, so one taken just before the reset pin
+  // fell can reach us 14 ns after the pin, later than the end of a four-cycle reset. We reload for
+  // 9 more cycles, which covers it with 1.8 ns to spare at the 5 ns ring_clk. A frame that starts
+  // after the pin rises reaches us 2 ns after the window at the earliest and is performed.
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      reload_count <= RELOAD_CYCLES;
+    end else if (reload_count != 4'd0) begin
+      reload_count <= reload_count - 4'd1;
+    end
+  end
+
+  assign reload = core_reset || reload_count != 4'd0;
+
+  assign accept = !reload && !ring_reset_status_sync && !execute
                && request_toggle_sync != response_toggle;
 
   always_ff @(posedge core_clk) begin
@@ -109,11 +129,11 @@ module rve_config (
     end
   end
 
-  // In reset the response toggle follows the request toggle. While the ring is also in
+  // While reloading, the response toggle follows the request toggle. While the ring is also in
   // reset it is held at 0 instead, because the ring node then follows ours and two sides
   // following each other could swap values forever.
   always_ff @(posedge core_clk) begin
-    if (core_reset) begin
+    if (reload) begin
       response_toggle <= ring_reset_status_sync ? 1'b0 : request_toggle_sync;
     end else if (execute) begin
       response_toggle <= !response_toggle;

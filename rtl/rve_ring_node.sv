@@ -23,6 +23,7 @@ module rve_ring_node (
   input  logic [31:0] response_data_held
 );
 
+  logic        in_present;
   logic        in_valid;
   logic [31:0] in_data;
   logic        expect_data;
@@ -65,6 +66,15 @@ module rve_ring_node (
     in_data <= ring_in_data;
   end
 
+  // frame phase
+  // A word that follows a header is its data word, and an idle cycle ends any frame. The phase
+  // is followed on the raw valid and keeps running through a reset, which can end between the
+  // two words of a frame, so these flops have no reset. They are known after one idle cycle.
+  always_ff @(posedge ring_clk) begin
+    in_present <= ring_in_valid;
+    expect_data <= in_present && !expect_data;
+  end
+
   // frame parse
   assign in_header = in_valid && !expect_data;
   assign in_request = !in_data[30];
@@ -72,14 +82,13 @@ module rve_ring_node (
   assign capture_header = consume_header && !busy;
   assign capture_data = in_valid && expect_data && capturing;
 
+  // A data word is dropped when its header was consumed or came while the node was in reset.
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
-      expect_data <= 1'b0;
-      consume_data <= 1'b0;
+      consume_data <= 1'b1;
       capturing <= 1'b0;
-    end else if (in_valid) begin
-      expect_data <= !expect_data;
-      consume_data <= consume_header;
+    end else begin
+      consume_data <= !in_valid || consume_header;
       capturing <= capture_header;
     end
   end
