@@ -348,7 +348,7 @@
   // After a core reset the new life takes its first slot once the slot walk that follows the fall of the link
   // is over, about 64 cycles after the core logic runs again. The held acknowledgment arrives around then.
   task automatic case_stale_ack();
-    int offsets[$] = '{63, 64, 65};
+    int offsets[$] = '{56, 59, 62, 63, 64, 65, 68, 71};
     begin_case("stale_ack");
     put_rule = "so the slot was freed while its chunk was still being read (interface document, Acknowledgments from the peer)";
     foreach (offsets[i]) begin
@@ -410,7 +410,7 @@
 
   // The notice walk starts around the cycle in which the new life takes its first slots.
   task automatic case_stale_notice();
-    int offsets[$] = '{62, 63, 64};
+    int offsets[$] = '{40, 50, 60, 62, 63, 64, 70, 80, 90, 100};
     begin_case("stale_notice");
     put_rule = "so the peer's reset notice freed a slot of the new life (interface document, Reset notice)";
     foreach (offsets[i]) begin
@@ -482,8 +482,8 @@
   // The first read enters the AR crossing at the last core edge before the logic is in reset when the pin falls
   // four cycles after the doorbell. One cycle earlier the read is never issued.
   task automatic case_crossing_read();
-    int  delays[$] = '{3, 4, 4};
-    real phases[$] = '{0.25, 0.25, 0.75};
+    int  delays[$] = '{0, 1, 2, 3, 4, 5, 6, 7, 4};
+    real phases[$] = '{0.25, 0.25, 0.25, 0.25, 0.25, 0.25, 0.25, 0.25, 0.75};
     begin_case("crossing_read");
     put_rule = "so read data from before the core reset landed in the new chunk (interface document, Core reset)";
     foreach (delays[i]) begin
@@ -566,9 +566,9 @@
   // falls 19 cycles after the first beat of its put. Puts of the cut message that follow the reset find it not
   // valid and set ERRORS bit 3, which is cleared at the end.
   task automatic case_crossing_write();
-    int  chunks[$] = '{1, 2, 3, 1};
-    int  delays[$] = '{18, 19, 19, 20};
-    real phases[$] = '{0.25, 0.25, 0.75, 0.75};
+    int  chunks[$] = '{1, 2, 3, 1, 2, 3, 1, 2, 3, 1};
+    int  delays[$] = '{0, 8, 16, 18, 19, 19, 20, 32, 40, 47};
+    real phases[$] = '{0.25, 0.75, 0.25, 0.25, 0.25, 0.75, 0.75, 0.25, 0.75, 0.25};
     begin_case("crossing_write");
     foreach (delays[i]) begin
       crossing_write_once(chunks[i], delays[i], phases[i]);
