@@ -40,7 +40,8 @@ Clocks and resets
      - Register ring. Asynchronous to both others.
 
 The crossings are correct with each clock within 15% of the frequency in the
-table. The rates in `Rates and latency`_ are given at the frequencies in the
+table, except for the one timing rule for ring requests at a core reset (see
+`Core reset`_). The rates in `Rates and latency`_ are given at the frequencies in the
 table.
 
 In scan shift mode one 125 MHz tester clock drives all three clock inputs and
@@ -1230,6 +1231,12 @@ Core reset
   access had not completed when the core reset was asserted, is answered but
   not performed. The data word of such a response is undefined, for a read
   and for a write, and such a write has no effect beyond the reset values.
+  The engine tells such a request from one sent after the reset by a fixed
+  window of 9 core cycles after the core logic runs again, which has about
+  2 ns of margin on either side at the frequencies in the table. With a clock
+  more than about 5% away from its frequency, a write taken just before a
+  four-cycle reset can be performed, or a request sent at once after it can
+  be answered without being performed.
 
 Ring reset
 ----------

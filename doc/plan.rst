@@ -467,6 +467,20 @@ two of those cycles, and the core never takes that reload for a request. A
 ring request pending at a core reset, or arriving during one, is answered but
 not performed, and the data word of the response is undefined.
 
+The node follows the frame phase on the raw ``ring_in_valid`` with two flops
+that have no reset, because a ring reset can end between the two words of a
+frame. A word after a header is its data word, and an idle cycle ends any
+frame, so a frame cut by the end of a reset is dropped whole and the next one
+is parsed normally. The node flips its request toggle two ring cycles after
+the data word, so a request taken just before the core reset pin fell can
+reach the core about 14 ns after the pin, later than the end of a four-cycle
+reset. The core therefore keeps reloading its response toggle for 9 core
+cycles after its reset ends. That covers the pending request with 1.8 ns to
+spare, and a frame that starts after the pin rises reaches the core at least
+2 ns after the window and is performed. Both margins are for the frequencies
+in the clock table; the window is a count of core cycles, so it must be
+recomputed for other clocks.
+
 
 Clocks, resets and modes
 ========================
