@@ -1233,10 +1233,10 @@ Core reset
   and for a write, and such a write has no effect beyond the reset values.
   The engine tells such a request from one sent after the reset by a fixed
   window of 9 core cycles after the core logic runs again, which has about
-  2 ns of margin on either side at the frequencies in the table. With a clock
-  more than about 5% away from its frequency, a write taken just before a
-  four-cycle reset can be performed, or a request sent at once after it can
-  be answered without being performed.
+  2 ns of margin on either side at the frequencies in the table. The window
+  does not cover clocks 15% away from those frequencies. A write taken just
+  before a four-cycle reset can then be performed, or a request sent at once
+  after the reset answered without being performed.
 
 Ring reset
 ----------
