@@ -17,6 +17,33 @@ first four levels drawn dark.
 
 ## Status
 
+Main holds repairs of nine faults that release 1.1 has against the interface document. Each has a directed run in
+the testbench that fails on the RTL before the repair and passes after it (run `repairs` runs them all in a row, and
+each also runs alone by its name):
+
+| Fault (interface document section) | Repair | Directed run |
+|---|---|---|
+| A frame that straddles the end of a ring reset broke the ring (Ring reset) | ring node follows the frame phase through its reset | `ring_straddle` |
+| A stale acknowledgment or the peer's reset notice freed a slot of the new life after a core reset (Core reset) | chunk state acts on a slot only once its open event has written it (live vector) | `stale_ack`, `stale_notice` |
+| A read or write taken from a crossing as the host phase left RUN was never drained (Core reset) | no phase leaves RUN in the cycle after a crossing load, on both sides | `crossing_read`, `crossing_write` |
+| Clearing rx_enable stopped a receive put in the middle (Receive puts) | the stream stops only between puts | `rx_disable_put` |
+| A ring write taken just before a short core reset was performed after it (Core reset) | the core reloads its response toggle for 9 cycles after a core reset | `ring_write_reset` |
+| A receive put cut by a new sop was written and acknowledged (Receive puts) | the cut put's table entry is dropped | `rx_cut_put` |
+| `drain_cycles` 2,080 when page-crossing chunks start 32 bytes before a page (Rates and latency) | the aligner holds two finished bursts | `split_bubble` |
+
+With them, `make bench` passes all 12 runs (`bench_drain_cycles` 2,048). The RTL before the repairs (commit a578878)
+fails every directed run alone. The constraints now also put 10% on the setup and hold checks of the typical-only SRAM
+and register-file views in both modes, not only on their delays, and the abstract leaves the monitor's keep-out out of
+the block (an L-shaped outline on the OVERLAP layer, no obstruction in the square; see the integration notes, Floorplan
+and power).
+
+The layout of this RTL is run `release_7`: `make signoff SIGNOFF_FLAGS=--record NUM_CORES=8 SIGNOFF_CORES=12` in a
+fresh clone of commit 46ac51e into an empty build folder. It had not ended when this README was written, so main
+has no signed-off layout yet and no figure below is of its RTL. The last signed-off layout is release 1.1, which
+has the faults above.
+
+### Release 1.1
+
 Release 1.1 is run `release_6` (run record release_6), built from commit c1e43d4 (RTL 145416c): one
 `make signoff SIGNOFF_FLAGS=--record NUM_CORES=8 SIGNOFF_CORES=12` in a fresh clone into an empty build folder, with
 nothing pulled between stages (the run spanned two sessions of the machine; the second ran the same command in the
@@ -33,9 +60,10 @@ same clone and redid the ECO, which the first had not finished, and every later 
   `make exception-counts` passed with release_5's counts (`runs/release_6/exception_counts.txt`).
 
 Setup +10.61 ps and hold +6.07 ps over both modes and all corners; port skew, clock-pin slew, slew and capacitance,
-IR drop, DRC and LVS pass. `runs/signoff.csv` holds this run's figures. The commits after c1e43d4 change run records and
-documents, the picture's file name in `make layout-picture`, and `signoff/pending`, emptied once both clock-tree
-rows were met; none is an input of a flow stage, so main builds the same design. To build release 1.1 exactly:
+IR drop, DRC and LVS pass. The timing, IR-drop and power figures of release 1.1 are estimates, because they rest on
+the typical-only SRAM and register-file views, and release 1.1 derated those views' delays but not their setup and
+hold checks. `runs/signoff.csv` holds this run's figures. Main no longer builds this design, because its RTL and
+constraints changed after it. To build release 1.1 exactly:
 
     git checkout c1e43d4
     make signoff SIGNOFF_FLAGS=--record NUM_CORES=8 SIGNOFF_CORES=12
@@ -89,7 +117,8 @@ to build it (84,962 cells at synthesis), and the figures in the table below are 
 ## Targets and measured results
 
 Figures of the routed design are from run `release_6` (release 1.1, every stage from commit c1e43d4, RTL 145416c)
-and its sign-off run, unless the row says otherwise; the Run column names the run and commit of each figure.
+and its sign-off run, unless the row says otherwise; the Run column names the run and commit of each figure. They are
+release 1.1's, not main's (see Status).
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -98,8 +127,8 @@ and its sign-off run, unless the row says otherwise; the Run column names the ru
 | Doorbell to first read request | at most 8 core cycles | at the pins at most 9.28 ns, against 12.53 ns (8 core cycles plus 4 host cycles for the crossing and the AR port register) | bench, seven runs, d2f6142 |
 | Size | about 50,000 cells, WINDOW 8 to 24 | 84,940 at synthesis with WINDOW 8, the smallest accepted; the planned size is corrected, not met | sign-off `size`, `release_6`, c1e43d4 |
 | Starting utilization | 52% | 51.3% at the floorplan (core less keep-out) | freeze, 10f342d |
-| Setup at SS, 0.63 V, 100 C, 5% OCV | WNS >= 0 | met: +10.61 ps (worst over both modes) | sign-off `slack`, `release_6`, c1e43d4 |
-| Hold at SS, TT and FF | WNS >= 0 | met in func and shift at SS, TT and FF (worst +6.07 ps, at FF; +12.66 ps at TT) | sign-off `slack`, `release_6`, c1e43d4 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | WNS >= 0 | met: +10.61 ps (worst over both modes); an estimate (typical-only macro views, checks not derated) | sign-off `slack`, `release_6`, c1e43d4 |
+| Hold at SS, TT and FF | WNS >= 0 | met in func and shift at SS, TT and FF (worst +6.07 ps, at FF; +12.66 ps at TT); an estimate (typical-only macro views, checks not derated) | sign-off `slack`, `release_6`, c1e43d4 |
 | Skew / insertion per domain, functional mode | 80 ps / 350 ps | met at SS, TT and FF, skew over every sink (registers and macro clock pins): core_clk 70.3 / 61.4 / 64.4 ps skew and 344.7 / 285.5 / 256.4 ps worst insertion; host_clk 74.1 / 64.1 / 59.6 ps and 330.7 / 271.0 / 238.2 ps; ring_clk 10.1 / 6.3 / 5.6 ps and 315.4 / 235.0 / 188.1 ps | `clock_tree_report` (sign-off parasitics), `release_6`, c1e43d4 |
 | Global routing | no overflow, signals on M2 to M7 | 0 overflow (849,624 um); detailed routing, the trunk stage, the ECO's routing and the electrical repair's routing ended with 0 violations (681,024 um) | `release_6`, c1e43d4 |
 | Routing, DRC, LVS, antennas | clean | `routing`, `drc` and `lvs` pass; the kit has no antenna rules | sign-off, `release_6`, c1e43d4 |
@@ -108,8 +137,8 @@ and its sign-off run, unless the row says otherwise; the Run column names the ru
 | Slew, capacitance | Liberty's limits | met (worst slew 299.2 ps at SS against 320) | sign-off `electrical`, `release_6`, c1e43d4 |
 | Hold buffers | under 10% of standard-cell area | met: 9.14% (16,823 buffers, 1,349.8 um2 of 14,770.6 um2); core 1,178.4, host 120.6, ring 9.1 um2; 0.35 / 0.89 / 2.45% are needed by the hold checks at SS / TT / FF, and 6.40% by none | `hold_buffers`, `release_6`, c1e43d4 |
 | SLVT share | at most 32% of cells | 5.48% (5,679 of 103,648) | `vt_share`, `release_6`, c1e43d4 |
-| Static IR drop | within 2% per rail | 0.83% (5.80 mV at 0.70 V, the worse rail) | sign-off `ir`, `release_6`, c1e43d4 |
-| Power, workload at TT | reported, no limit | 153.8 mW | sign-off `power`, `release_6`, c1e43d4 |
+| Static IR drop | within 2% per rail | 0.83% (5.80 mV at 0.70 V, the worse rail); an estimate (typical-only macro views) | sign-off `ir`, `release_6`, c1e43d4 |
+| Power, workload at TT | reported, no limit | 153.8 mW, an estimate (typical-only macro views) | sign-off `power`, `release_6`, c1e43d4 |
 | Gate-level simulation | every run from three random starts and all ones | 24 of 24 runs pass on the synthesized and final netlists | sign-off `gatesim`, `release_6`, c1e43d4 |
 | Scan shift through every chain | every chain | 16 chains of 1,164 to 1,165 (18,633 flops, 2 lockup latches), no failing chain | `scan_shift_sim`, `release_6`, c1e43d4 |
 | Mutants caught | 85% over all modules, 70% in control logic | 27 of 30 (90%); control logic 19 of 20 (95%); the survivors and their reasons are in `tb/mutant_survivors` | sign-off `mutants`, `release_6`, c1e43d4 |
