@@ -15,6 +15,7 @@
     case_ring_write_reset();
     case_rx_disable_put();
     case_rx_cut_put();
+    case_notice_ends_started();
     case_stale_ack();
     case_stale_notice();
     case_crossing_read();
@@ -25,17 +26,18 @@
   task automatic run_directed_case(input string name, output bit known);
     known = 1;
     case (name)
-      "core_reset_both":  run_core_reset_both();
-      "repairs":          run_repairs();
-      "ring_straddle":    case_ring_straddle();
-      "ring_write_reset": case_ring_write_reset();
-      "rx_disable_put":   case_rx_disable_put();
-      "rx_cut_put":       case_rx_cut_put();
-      "stale_ack":        case_stale_ack();
-      "stale_notice":     case_stale_notice();
-      "crossing_read":    case_crossing_read();
-      "crossing_write":   case_crossing_write();
-      "split_bubble":     case_split_bubble();
-      default:            known = 0;
+      "core_reset_both":     run_core_reset_both();
+      "repairs":             run_repairs();
+      "ring_straddle":       case_ring_straddle();
+      "ring_write_reset":    case_ring_write_reset();
+      "rx_disable_put":      case_rx_disable_put();
+      "rx_cut_put":          case_rx_cut_put();
+      "notice_ends_started": case_notice_ends_started();
+      "stale_ack":           case_stale_ack();
+      "stale_notice":        case_stale_notice();
+      "crossing_read":       case_crossing_read();
+      "crossing_write":      case_crossing_write();
+      "split_bubble":        case_split_bubble();
+      default:               known = 0;
     endcase
   endtask

@@ -372,3 +372,45 @@
     end
     wait_quiet(5000.0);
   endtask
+
+  // Notice put over started receive messages spread across the message numbers
+  // The notice walk passes all 256 numbers, and each started message, whatever its number, must end with status 3.
+  task automatic case_notice_ends_started();
+    int numbers[$] = '{0, 1, 33, 90, 128, 165, 222, 255};
+    doorbell_item items[$];
+    rx_put_job notice;
+    realtime start;
+
+    foreach (numbers[i]) begin
+      doorbell_item item;
+      if (items_by_msg[numbers[i]] != null && !items_by_msg[numbers[i]].finished()) begin
+        board.error($sformatf("bench: notice_ends_started: message %0d is still in use", numbers[i]));
+        return;
+      end
+      item = post_rx(rx_region(numbers[i]), 1536, numbers[i]);
+      while (item.puts.size() > 1) begin
+        void'(item.puts.pop_back());
+      end
+      items.push_back(item);
+    end
+
+    // every message has taken its chunk 0, then the notice
+    start = $realtime;
+    while (!(doorbells.size() == 0 && u_software.idle() && rx_jobs.size() == 0 && u_peer.rx_idle() &&
+             board.rx_puts.size() == 0) && $realtime < start + 5000.0) begin
+      @(posedge core_clk);
+    end
+    notice = new();
+    notice.beats.push_back({8{32'hC0DE_0100}});
+    notice.not_before = $realtime;
+    rx_jobs.push_back(notice);
+    wait_quiet(5000.0);
+
+    foreach (items[i]) begin
+      if (items[i].record == null || !items[i].record.completed ||
+          items[i].record.completion_status != STATUS_PEER_ERROR) begin
+        board.error($sformatf("notice_ends_started: started receive message %0d was not ended with status 3 by the notice put (interface document, Reset notice put)",
+                              numbers[i]));
+      end
+    end
+  endtask
