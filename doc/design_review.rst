@@ -276,3 +276,75 @@ The runs named in the last column pass.
        sweep over all 256 message numbers (each once started and once
        waiting, with the receive stall measured), the notice put check in
        every run, chunk protocol model
+
+Faults found in release 1.1
+---------------------------
+
+These cases break the interface document on release 1.1 (commit c1e43d4).
+Each directed run below fails on that RTL and passes on main. The run
+``repairs`` runs them all, and each also runs alone by its name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 9 33 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - F1
+     - A request frame whose header arrives at the 4th ring edge after a
+       ring reset ends. Its data word is parsed as a header and forwarded
+       alone, and from then on every header is paired with the word before
+       it.
+     - serious
+     - The node follows the frame phase on the raw valid through its reset,
+       so the cut frame is dropped whole.
+     - ``ring_straddle``
+   * - F2
+     - A held acknowledgment from before a core reset, or the peer's reset
+       notice, arrives as the new life takes slot 0. It reads the slot's
+       stale regfile word, is accepted and frees the slot while its chunk
+       is still reading.
+     - serious
+     - A live vector in flops, set by the slot's alloc write and cleared with
+       busy and by core reset. Every other event needs a live slot.
+     - ``stale_ack``, ``stale_notice``
+   * - F3
+     - A read or a write burst is loaded from its crossing at the host edge
+       at which the host phase leaves RUN. Nothing drains it, so its data
+       lands in the next life, or the next life's beats finish the old
+       burst.
+     - serious
+     - A side leaves RUN only after its crossings have been closed to loads
+       for two cycles, and each side closes them as soon as it sees the far
+       side leave RUN.
+     - ``crossing_read``, ``crossing_write``
+   * - F4
+     - CONTROL written with rx_enable clear inside a receive put stops the
+       put at beat 9, and STATUS receive idle stays 0.
+     - moderate
+     - The receive stream stops only between puts.
+     - ``rx_disable_put``
+   * - F5
+     - A ring write whose data word arrives just before a four-cycle core
+       reset is performed after the reset.
+     - moderate
+     - The core reloads its response toggle for 9 cycles after its reset
+       ends.
+     - ``ring_write_reset``
+   * - F6
+     - A receive put cut by a new sop is written as 16 beats and
+       acknowledged without error.
+     - serious
+     - The cut put's chunk-table entry is dropped, with no write and no
+       acknowledgment.
+     - ``rx_cut_put``
+   * - F7
+     - A 64 KB message from 0x1E0 modulo 512 drains in 2,080 cycles. The
+       one-beat burst of each page-split chunk waits for the fill of the
+       chunk before it.
+     - moderate
+     - The aligner holds two finished bursts, reported in order.
+     - ``split_bubble``
