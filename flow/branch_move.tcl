@@ -9,10 +9,9 @@
 # The long-wire buffers that the tree builder adds (wire*) are moved the same
 # way, and the buffers are taken from the leaves up, so each level sees where
 # the one below now stands. A buffer with a single load, such as a branch that
-# feeds one long-wire buffer, goes halfway between its driver and that load.
-# In release_7 a branch 30 um north-east of its parent fed a long-wire buffer
-# that drove leaves 100 um to the south-west, and its registers arrived about
-# 90 ps after the rest of the tree.
+# feeds one long-wire buffer, goes halfway between its driver and that load,
+# so that a branch placed away from its leaves does not make the clock double
+# back to them.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
