@@ -240,3 +240,13 @@ stage did not produce that figure.
      - 0 (routing, drc and lvs pass)
      - 84,940 (synthesis)
      - 14,771 (sign-off)
+   * - `release_7 <release_7.rst>`_ (make signoff --record, fresh clone of 46ac51e into an empty build; stopped in the ECO's hold repair)
+     - c25ab58
+     - ECO, stopped (core_clk 312.6 to 437.9 ps at SS after the ECO's balancing, targets 350 and 80 ps missed)
+     - \-
+     - \-
+     - -13.4 (ECO's hold repair when stopped)
+     - 0
+     - 0 (detailed routing)
+     - 85,589 (synthesis)
+     - \-
