@@ -32,15 +32,37 @@ each also runs alone by its name):
 | `drain_cycles` 2,080 when page-crossing chunks start 32 bytes before a page (Rates and latency) | the aligner holds two finished bursts | `split_bubble` |
 
 With them, `make bench` passes all 12 runs (`bench_drain_cycles` 2,048). The RTL before the repairs (commit a578878)
-fails every directed run alone. The constraints now also put 10% on the setup and hold checks of the typical-only SRAM
+fails every directed run alone. The run `repairs` also holds `notice_ends_started` (the peer's notice over receive
+messages started at eight numbers), because the mutant draw on the repaired RTL left the started bit of message 33
+alive; that case fails on the mutant. `make ci` in a fresh clone of commit 936680e passed: mutants 90% (95% in control
+logic), coverage 99.1% of lines and 97.4% of branches, the four-state reset check, `signoff run --early` on the placed
+database and the floorplan check. The constraints now also put 10% on the setup and hold checks of the typical-only SRAM
 and register-file views in both modes, not only on their delays, and the abstract leaves the monitor's keep-out out of
 the block (an L-shaped outline on the OVERLAP layer, no obstruction in the square; see the integration notes, Floorplan
 and power).
 
-The layout of this RTL is run `release_7`: `make signoff SIGNOFF_FLAGS=--record NUM_CORES=8 SIGNOFF_CORES=12` in a
-fresh clone of commit 46ac51e into an empty build folder. It had not ended when this README was written, so main
-has no signed-off layout yet and no figure below is of its RTL. The last signed-off layout is release 1.1, which
+Main has no signed-off layout. The one layout of this RTL so far, run `release_7` (`make signoff
+SIGNOFF_FLAGS=--record NUM_CORES=8 SIGNOFF_CORES=12` in a fresh clone of commit 46ac51e into an empty build folder),
+routed with 0 overflow and 0 violations and was stopped in the ECO's hold repair: its core_clk tree doubles back
+through a long-wire buffer to the chunk-state registers in the south-west, which arrive at 484 ps at SS on the trunk
+stage's extraction and at 437.9 ps after the ECO's balancing, against 350 (run record release_7). Both clock-tree
+rows are open again in `signoff/pending`. The branch-move step of the flow now also moves long-wire buffers and
+single-load branches; on release_7's placed database it took the latest register from 485.5 to 458.4 ps at SS on
+placement estimates, which alone is not enough, so the next run must be judged at the clock-tree step and at the trunk
+stage before it routes. No sign-off figure of this RTL exists yet. The last signed-off layout is release 1.1, which
 has the faults above.
+
+Open weaknesses of the repairs, found while making them and not yet closed:
+
+- The core tells a ring request pending at a core reset from one sent after it by a fixed window of 9 core cycles,
+  with about 2 ns of margin at the stated clock frequencies; it does not hold with the clocks 15% away from them
+  (interface document, Core reset).
+- A ring node forwards a lone header that an upstream node's reset cut from its data word; downstream nodes
+  resynchronize at the next idle cycle. The bench drives the node from the ring master directly and does not reach it.
+- The bound of five host cycles for the last strobed W beat after a core reset holds by derivation with about 0.13 ns
+  to spare at the last edge; the bound of 150 core cycles for the link to come up was not measured.
+- `stale_notice` does not cover the power-up case (a register file that starts with sent words), and the data check
+  of `crossing_read` cannot fail on the bench's in-order host, so that run catches its fault by its other checks.
 
 ### Release 1.1
 
@@ -73,8 +95,8 @@ no tag, so the commit is the name to use. Detailed routing, the trunk stage, the
 at 39.0, 42.6, 45.1 and 42.9 GB on 12 threads, so the machine needs about 48 GB and these stages run alone; the
 stages took about 5 h 30 min in release_6.
 
-Nothing is open in `signoff/pending`. Open beyond the targets: 6.40% of the standard-cell area is hold buffers that no
-corner's hold check needs (11,743 buffers, `runs/release_6/hold_buffers.txt`), within the 10% limit for all hold
+Nothing was open in `signoff/pending` for release 1.1. Open beyond the targets: 6.40% of the standard-cell area is hold
+buffers that no corner's hold check needs (11,743 buffers, `runs/release_6/hold_buffers.txt`), within the 10% limit for all hold
 buffers; recovering them is later work.
 
 Release 1.0 is commit 81e3004, run `release_5` (`git checkout 81e3004`, then `make signoff`). Its sign-off command
