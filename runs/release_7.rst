@@ -127,7 +127,11 @@ release_7's placed database (``runs/release_7/cts_branch_trial.txt``, with
      - 447.0 / 481.9
      - 441.8 / 454.9
 
-On estimates the latest register is ``u_write_engine.fetch_valid`` in both,
+Two more variants of the same step did worse: a 20 um move limit in place of
+40 um (24 buffers moved, latest 465.3 ps, mean 378 ps), and every moved
+buffer halfway between its driver and its loads' centre (3 moved, latest
+470.4 ps, mean 357 ps), so the landed change is the first variant. On
+estimates the latest register is ``u_write_engine.fetch_valid`` in all,
 not the chunk-state registers of the extraction, and 458 ps is still far
 over 350 ps. The change shortens the worst paths by about 27 ps and is
 carried into the next run, but it is not shown to be enough. The next run
