@@ -38,7 +38,7 @@ $(FLOW_STAMPS)/place.sha1: FORCE
 	@$(call flow_stamp,scripts/scan_stitch.tcl)
 
 $(FLOW_STAMPS)/cts.sha1: FORCE
-	@$(call flow_stamp,flow/wire_rc.tcl flow/pre_cts.tcl flow/clone_gates.tcl flow/post_cts.tcl flow/port_retap.tcl flow/branch_move.tcl flow/scan_enable.tcl flow/shift_clock_check.tcl constraints/func.sdc constraints/flow.sdc)
+	@$(call flow_stamp,flow/wire_rc.tcl flow/pre_cts.tcl flow/clone_gates.tcl flow/post_cts.tcl flow/port_retap.tcl flow/leaf_reparent.tcl flow/branch_move.tcl flow/scan_enable.tcl flow/shift_clock_check.tcl constraints/func.sdc constraints/flow.sdc)
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb

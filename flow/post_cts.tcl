@@ -99,6 +99,7 @@ foreach clock {core_clk host_clk ring_clk} {
   $buffer setPlacementStatus PLACED
 }
 detailed_placement
+source flow/leaf_reparent.tcl
 source flow/branch_move.tcl
 
 # Constraints with the built tree
