@@ -357,31 +357,12 @@
     end_case();
   endtask
 
-  // The peer's reset notice shortly after a core reset, with slots left in state sent by the life before
-  task automatic stale_notice_once(int offset);
-    doorbell_item first;
+  // A transmit message posted at once after a core reset, and the peer's reset notice transferred offset cycles
+  // after the core logic runs again
+  task automatic notice_after_reset(int offset, longint runs_edge);
     doorbell_item after;
-    longint runs_edge;
     longint delivered_edge;
-    realtime start;
     bit up;
-    clear_pin_counts();
-
-    // four puts on slots 0 to 3, unacknowledged
-    board.settings.read_latency_ns = 100.0;
-    board.settings.ack_delay_min = 1;
-    board.settings.ack_delay_max = 1;
-    u_peer.hold_acks = 1;
-    first = post_tx(tx_region(next_msg) + 64'h0000_0000_0000_0800, 2048);
-    start = $realtime;
-    while ((first.record == null || first.record.next_put < 4) && $realtime < start + 3000.0) begin
-      @(posedge core_clk);
-    end
-    if (first.record == null || first.record.next_put < 4) begin
-      board.error("bench: stale_notice: the four puts before the core reset were not sent");
-    end
-
-    pulse_core_reset(runs_edge);
     after = post_tx(tx_region(next_msg) + 64'h0000_0000_0000_0C00, 3000);
     watched_desc = after.desc;
     put_watch = 1;
@@ -408,13 +389,92 @@
     wait_quiet(5000.0);
   endtask
 
+  // The peer's reset notice shortly after a core reset, with slots left in state sent by the life before
+  task automatic stale_notice_once(int offset);
+    doorbell_item first;
+    longint runs_edge;
+    realtime start;
+    clear_pin_counts();
+
+    // four puts on slots 0 to 3, unacknowledged
+    board.settings.read_latency_ns = 100.0;
+    board.settings.ack_delay_min = 1;
+    board.settings.ack_delay_max = 1;
+    u_peer.hold_acks = 1;
+    first = post_tx(tx_region(next_msg) + 64'h0000_0000_0000_0800, 2048);
+    start = $realtime;
+    while ((first.record == null || first.record.next_put < 4) && $realtime < start + 3000.0) begin
+      @(posedge core_clk);
+    end
+    if (first.record == null || first.record.next_put < 4) begin
+      board.error("bench: stale_notice: the four puts before the core reset were not sent");
+    end
+
+    pulse_core_reset(runs_edge);
+    notice_after_reset(offset, runs_edge);
+  endtask
+
+  // The peer's reset notice shortly after a core reset, with every slot of the new message holding a word of the
+  // life before in state sent (eight puts, unacknowledged) or ready (eight chunks read, the put stream held). The
+  // chunk-state register file is not reset, so this is the state that power-up with such words leaves.
+  task automatic stale_notice_words_once(bit ready, int offset);
+    doorbell_item first;
+    longint runs_edge;
+    realtime start;
+    bit done;
+    clear_pin_counts();
+    case_label = ready ? "stale_notice with ready words" : "stale_notice with sent words";
+    board.settings.read_latency_ns = 100.0;
+    board.settings.ack_delay_min = 1;
+    board.settings.ack_delay_max = 1;
+    u_peer.hold_acks = 1;
+    if (ready) begin
+      board.settings.tx_ready_mode = READY_RANDOM;
+      board.settings.tx_ready_percent = 0;
+    end
+    first = post_tx(tx_region(next_msg) + 64'h0000_0000_0000_0400, 4096);
+
+    // slots 0 to 7 sent, or ready with their read data landed
+    start = $realtime;
+    done = 0;
+    while (!done && $realtime < start + 3000.0) begin
+      @(posedge core_clk);
+      if (first.record != null && !ready) begin
+        done = first.record.next_put >= 8;
+      end else if (first.record != null) begin
+        done = 1;
+        foreach (first.record.chunk_list[k]) begin
+          done &= first.record.chunk_list[k].beats_returned >= first.record.chunk_list[k].beats_expected;
+        end
+      end
+    end
+    if (!done) begin
+      board.error($sformatf("bench: %s: the eight chunks before the core reset were not %s", case_label,
+                            ready ? "read" : "sent"));
+    end
+    repeat (40) @(posedge core_clk);
+
+    pulse_core_reset(runs_edge);
+    board.settings.tx_ready_mode = READY_ALWAYS;
+    notice_after_reset(offset, runs_edge);
+    case_label = "stale_notice";
+  endtask
+
   // The notice walk starts around the cycle in which the new life takes its first slots.
   task automatic case_stale_notice();
     int offsets[$] = '{40, 50, 60, 62, 63, 64, 70, 80, 90, 100};
+    int sent_offsets[$] = '{40, 50, 60, 61, 62, 63, 64, 65, 70, 80, 90, 100};
+    int ready_offsets[$] = '{40, 60, 62, 63, 64, 80, 100};
     begin_case("stale_notice");
     put_rule = "so the peer's reset notice freed a slot of the new life (interface document, Reset notice)";
     foreach (offsets[i]) begin
       stale_notice_once(offsets[i]);
+    end
+    foreach (sent_offsets[i]) begin
+      stale_notice_words_once(0, sent_offsets[i]);
+    end
+    foreach (ready_offsets[i]) begin
+      stale_notice_words_once(1, ready_offsets[i]);
     end
     end_case();
   endtask
