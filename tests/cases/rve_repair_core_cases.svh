@@ -528,6 +528,12 @@
     if (up && pin_reads_total != 0) begin
       board.error($sformatf("%s: db_ready rose after a core reset with %0d read bursts outstanding at the host, but the host link comes up only after outstanding read data is taken and dropped (interface document, Core reset)",
                             case_label, pin_reads_total));
+
+      // The host returns the old data on the new chunk's ARID ahead of the new read, and the new read's beats
+      // would overwrite the staging chunk before its put leaves. They are held back 1.6 us, so old data that
+      // lands in the new chunk goes out in its put.
+      board.settings.slow_read_addr.push_back(after.desc.addr & ~64'h1F);
+      board.settings.slow_read_extra_ns = 1600.0;
     end
     release_forgotten_slots();
     #300;
@@ -537,6 +543,8 @@
     put_watch = 0;
     slot_owner_check = 0;
     wait_quiet(5000.0);
+    board.settings.slow_read_addr.delete();
+    board.settings.slow_read_extra_ns = 0;
   endtask
 
   // The first read enters the AR crossing at the last core edge before the logic is in reset when the pin falls
