@@ -1463,9 +1463,10 @@ a send and its effect on the slot as one step, and the RTL keeps the
 generation of a sent put in flops flipped by the sent pulse itself to stay
 close to that. The pipeline model also grants an alloc in the cycle that the
 slot is taken and starts from free words, so the cycles between the take and
-the alloc write, and a regfile that keeps its words over a reset or starts
-with garbage, are covered only by the runs ``stale_ack`` and
-``stale_notice``.
+the alloc write, and a regfile that keeps sent or ready words over a reset,
+are covered only by the runs ``stale_ack`` and ``stale_notice``. A regfile
+that starts with arbitrary words is covered by neither, since the bench does
+not write inside the design and the simulated regfile starts at zero.
 
 The reset notice, the abort put and the notice put are in the protocol model
 but not in the pipeline model. The notice walk shares the pipeline and its

@@ -61,8 +61,12 @@ Open weaknesses of the repairs, found while making them and not yet closed:
   resynchronize at the next idle cycle. The bench drives the node from the ring master directly and does not reach it.
 - The bound of five host cycles for the last strobed W beat after a core reset holds by derivation with about 0.13 ns
   to spare at the last edge; the bound of 150 core cycles for the link to come up was not measured.
-- `stale_notice` does not cover the power-up case (a register file that starts with sent words), and the data check
-  of `crossing_read` cannot fail on the bench's in-order host, so that run catches its fault by its other checks.
+- `stale_notice` starts the new life from slots 0 to 7 holding sent or ready words left by real traffic, which is the
+  state that power-up with such words gives, but not from arbitrary words: the bench may not write inside the design,
+  and the simulated register file starts at zero. On the RTL before the repair it fails only at notice offset 63, one
+  cycle of its offset list, and the pass with ready words passes there too.
+- `crossing_read` holds the new chunk's read back by 1.6 us when old read data is still owed at link-up, so that its
+  data check can fail; that happens only once its own link-up check has already failed.
 
 ### Release 1.1
 
