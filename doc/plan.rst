@@ -649,6 +649,18 @@ Macro clock pins are taken off before the tree is built and hung on the
 register tree afterwards, so that the two clock pins of each FIFO macro land
 within their domains' skew. Clock wires are estimated on M5.
 
+The tree builder balances the number of leaves under each branch, so a
+leaf or long-wire buffer in a sparse corner can hang from a branch far across
+the die. Two steps of our own follow it. First, a leaf or long-wire buffer
+whose leaves arrive more than 20 ps after the median leaf at SS moves onto a
+branch of either core_clk tree that stands within 60 um of its loads and
+brings them nearest the median. Then every branch and long-wire buffer whose
+loads' centre lies more than 40 um away is moved there, from the leaves up,
+and a buffer with a single load goes halfway between its driver and that
+load. On release_7's placement the two steps took the latest core_clk
+register at SS from 485.5 to 443.0 ps on placement estimates (run record
+release_8).
+
 Port budgets count from the mean clock arrival of the domain, so the registers
 on port paths must stay within about 30 ps of that mean.
 

@@ -250,3 +250,13 @@ stage did not produce that figure.
      - 0 (detailed routing)
      - 85,589 (synthesis)
      - \-
+   * - `release_8 <release_8.rst>`_ (make place in a fresh clone of c977747 into an empty build, then make signoff --record at 9bc85cc in the same build from the clock tree; stopped in the ECO after its balancing)
+     - c25ab58
+     - ECO, stopped (core_clk 284.7 to 433.5 ps at SS after the ECO's balancing, targets 350 and 80 ps missed)
+     - \-
+     - \-
+     - -28.3 (clock-tree step, before the ECO)
+     - 0
+     - 0 (detailed routing)
+     - 85,589 (synthesis)
+     - \-

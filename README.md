@@ -41,16 +41,17 @@ and register-file views in both modes, not only on their delays, and the abstrac
 the block (an L-shaped outline on the OVERLAP layer, no obstruction in the square; see the integration notes, Floorplan
 and power).
 
-Main has no signed-off layout. The one layout of this RTL so far, run `release_7` (`make signoff
-SIGNOFF_FLAGS=--record NUM_CORES=8 SIGNOFF_CORES=12` in a fresh clone of commit 46ac51e into an empty build folder),
-routed with 0 overflow and 0 violations and was stopped in the ECO's hold repair: its core_clk tree doubles back
-through a long-wire buffer to the chunk-state registers in the south-west, which arrive at 484 ps at SS on the trunk
-stage's extraction and at 437.9 ps after the ECO's balancing, against 350 (run record release_7). Both clock-tree
-rows are open again in `signoff/pending`. The branch-move step of the flow now also moves long-wire buffers and
-single-load branches; on release_7's placed database it took the latest register from 485.5 to 458.4 ps at SS on
-placement estimates, which alone is not enough, so the next run must be judged at the clock-tree step and at the trunk
-stage before it routes. No sign-off figure of this RTL exists yet. The last signed-off layout is release 1.1, which
-has the faults above.
+Main has no signed-off layout. Both layouts of this RTL were stopped in the ECO, once the core_clk tree was seen to
+miss the clock-tree targets by far. Run `release_7` (commit 46ac51e) had a tree that doubled back through a long-wire
+buffer to the chunk-state registers, 437.9 ps at SS after the ECO's balancing. Run `release_8` (synthesis to placement
+in a fresh clone of commit c977747 into an empty build folder, then `make signoff SIGNOFF_FLAGS=--record NUM_CORES=8
+SIGNOFF_CORES=12` at commit 9bc85cc in the same folder from the clock tree) moved those far-hung leaf groups at the
+tree step and routed with 0 overflow and 0 violations, but its balanced tree reached 284.7 to 433.5 ps at SS, against
+350 ps and 80 ps of skew (run record release_8). Its routed tree shows two further causes: the root net from the west
+pin runs 206 um, much of it on M4 and M5, with 55.7 ps of wire and 168 ps of slew at its loads (27.9 ps of wire in
+release 1.0), and one clock gate sits 51 ps of wire from its leaf buffer. Both clock-tree rows stay open in
+`signoff/pending`. No sign-off figure of this RTL exists yet. The last signed-off layout is release 1.1, which has the
+faults above.
 
 Open weaknesses of the repairs, found while making them and not yet closed:
 
