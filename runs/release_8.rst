@@ -187,8 +187,12 @@ neither cause above.
 Next
 ----
 
-The root net needs a route of its own on M6 and M7, or a repeater half way,
-so that its two loads see a sharp edge. The leaf split has to be judged on
+The root net needs a route of its own on M6 and M7, so that its two loads
+see a sharp edge. A repeater half way does not do it: on the tree step's
+database with placement estimates, which take the clock wire as M5, a
+BUFx24 at the middle of the root net cut the slew at the first buffers from
+135 to 49 ps but moved every register 2 ps later, since the buffer costs
+what the shorter wire saves (``runs/release_8/root_repeater.txt``). The leaf split has to be judged on
 the late gate above, and before the balancing. Both can be tried on this
 run's trunk-stage database (kept in the build folder of the run) before a
 new run starts.
