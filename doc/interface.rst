@@ -1070,7 +1070,7 @@ A few limits matter for short puts and bursts of completions. Every receive put
 holds an entry of the 32-entry receive chunk table from its first beat until
 its acknowledgment leaves, so shorter puts are taken at no more than 32 per
 write round trip. A put with an odd number of beats may also cost one cycle of
-``net_rx_ready`` before the next put. The engine sends at most two receive
+``net_rx_ready``, before the first or the second beat of the next put. The engine sends at most two receive
 acknowledgments in any three cycles. Transmit and receive completions each
 reach the completion port at most once every two cycles, and ``cq_valid`` can
 be high in every cycle only while both kinds are waiting.
@@ -1173,7 +1173,9 @@ Host reset
   and its ready chunks are sent.
 * Every receive chunk whose writes were issued and whose responses had not
   all returned is acknowledged with ``error`` set, and its message completes
-  with status 1 when its ``last`` put has been handled. Receive chunks whose
+  with status 1 when its ``last`` put has been handled. A response transferred
+  less than two host cycles before ``host_rst_n`` falls may still count as not
+  returned. Receive chunks whose
   writes had not been issued wait in staging and are written once the host
   link is up.
 * ``db_ready`` and ``net_rx_ready`` are low until the host link is up. The

@@ -287,7 +287,8 @@ allocate at the first beat, look up the message, fill, issue the writes,
 collect the responses, acknowledge and free. Lines are written to staging
 while the look-up is outstanding, so the look-up latency never holds the
 stream. Every put starts in bank 0, and a put with an odd number of beats may
-therefore cost one cycle of ``net_rx_ready`` before the next put. A flag per
+therefore cost one cycle of ``net_rx_ready``, before the first or the second
+beat of the next put. A flag per
 message (256 flops) records a failed chunk, and the receive completion has
 status 1 when any chunk of the message failed, not only the last.
 Acknowledgments leave at most two in every three cycles, through a stage
