@@ -94,11 +94,14 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb
 # trunk stage's detailed routing cut to two passes, since the ECO routes
 # every net again and this route only carries the trunk into the ECO's
 # extraction. Set CLOCK_TRUNK_MIN_PS empty to build without the stage.
+# The same stage splits each core_clk leaf whose slowest load has
+# LEAF_FAR_PS or more of wire delay at the slow corner (flow/leaf_far_split.tcl).
 CLOCK_TRUNK_MIN_PS ?= 8
 CLOCK_TRUNK_WIDTH ?= 3
 CLOCK_TRUNK_ROUTE_ITERATIONS ?= 2
+LEAF_FAR_PS ?= 30
 TRUNK_SETTINGS = CLOCK_TRUNK_MIN_PS=$(CLOCK_TRUNK_MIN_PS) CLOCK_TRUNK_WIDTH=$(CLOCK_TRUNK_WIDTH) \
-	CLOCK_TRUNK_ROUTE_ITERATIONS=$(CLOCK_TRUNK_ROUTE_ITERATIONS)
+	CLOCK_TRUNK_ROUTE_ITERATIONS=$(CLOCK_TRUNK_ROUTE_ITERATIONS) LEAF_FAR_PS=$(LEAF_FAR_PS)
 ifneq ($(CLOCK_TRUNK_MIN_PS),)
 ECO_INPUT = $(ECO_RESULTS)/5_trunk.odb
 else
@@ -106,7 +109,7 @@ ECO_INPUT = $(FLOW_RESULTS)/5_route.odb
 endif
 
 $(FLOW_STAMPS)/trunk.sha1: FORCE
-	@$(call flow_stamp,flow/trunk.tcl flow/clock_trunk.tcl constraints/func.sdc constraints/flow.sdc,$(TRUNK_SETTINGS))
+	@$(call flow_stamp,flow/trunk.tcl flow/clock_trunk.tcl flow/leaf_far_split.tcl constraints/func.sdc constraints/flow.sdc,$(TRUNK_SETTINGS))
 
 $(FLOW_STAMPS)/eco.sha1: FORCE
 	@$(call flow_stamp,flow/eco.tcl flow/clock_eco.tcl flow/clock_trunk.tcl flow/clock_vt.tcl flow/hold_trim.tcl constraints/func.sdc constraints/flow.sdc,$(TRUNK_SETTINGS))

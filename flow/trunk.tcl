@@ -29,17 +29,16 @@ foreach corner $::env(CORNERS) {
 source flow/clock_trunk.tcl
 set trunk_nets [lmap entry [clock_trunk_nets core_clk $::env(CLOCK_TRUNK_MIN_PS)] {lindex $entry 0}]
 
-# The root net keeps its route
-# Held to M6 and M7 with the wide rule, core_clk_root, from the root buffer at
-# the west pin to the tree's first cell, took a longer route in trunk_trial_2
-# (26.7 to 48.8 ps of wire at SS), and every sink lies below it.
-set wide_nets {}
-foreach net $trunk_nets {
-  if {[$net getName] ne "core_clk_root"} {
-    lappend wide_nets $net
-  }
-}
-set trunk_nets $wide_nets
+# The root net is a trunk net like the others. trunk_trial_2 had left it
+# out: held to M6 and M7 with the wide rule there, it took a longer route
+# (26.7 to 48.8 ps of wire at SS). Left to its own route, it came out at
+# 206 um in release_8, much of it on M4 and M5 (55.7 ps of wire at SS, 168 ps
+# of slew at its two loads). Routed again globally on release_8's trunk-stage
+# database, it took 148 um of M6 and 18 um of M7 with the wide rule, and the
+# estimate from that route gave 56.7 ps of arrival and 54 ps of slew at its
+# loads, against 73.9 ps and 104 ps routed again with the tree's own rule
+# on M4 to M7 and 110.7 ps and 214 ps on its kept route (run record
+# release_9).
 set trunk_names [lmap net $trunk_nets {$net getName}]
 
 # Global routes of the trunk
@@ -52,6 +51,32 @@ if {[info exists ::env(FASTROUTE_TCL)] && $::env(FASTROUTE_TCL) ne ""} {
   source $::env(FASTROUTE_TCL)
 }
 global_route -start_incremental
+
+# Far-load split of the leaves (flow/leaf_far_split.tcl), planned on the
+# extraction above. The new and moved buffers are placed with every other
+# cell held where it is; the fillers make room and the ECO places them again.
+remove_fillers
+source flow/leaf_far_split.tcl
+set free [dict create]
+foreach name [leaf_far_split core_clk $::env(LEAF_FAR_PS)] {
+  dict set free $name 1
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {![dict exists $free [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# The trunk nets are found again by name, since the split may have joined a
+# clone to one of them.
+set trunk_nets [lmap name $trunk_names {$block findNet $name}]
 clock_trunk_route $trunk_nets CLOCK_TRUNK M6 M7 $::env(CLOCK_TRUNK_WIDTH)
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_trunk_congestion.rpt
 
