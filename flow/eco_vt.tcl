@@ -74,6 +74,150 @@ set hold_floor 10
 set slew_limit_ps 320
 set slew_share 0.95
 
+# Buffers that clock a macro alone
+#
+# The tree step hangs each macro clock pin on a buffer of its own beside the
+# nearest leaf, one stage above the clock gates, and the ECO's balancing
+# sets every tree cell to its fastest flavour and slows no cell above a
+# macro clock pin, so the macros are the earliest core_clk sinks: on
+# release_9's trunk-stage extraction the FIFO register files' core_clk pins
+# stood at 245.9 to 274.7 ps at SS after the balancing, the registers at
+# 275.6 to 342.0 ps (96.1 ps of skew over every sink against 80, 66.4 ps
+# over the registers; run record release_9).
+#
+# macro_clock_vt CLOCK SKEW_PS SETUP_TARGET HOLD_FLOOR: each cell that
+# drives one macro clock pin of the clock and nothing else takes the next
+# slower flavour (SL to L, L to R), one step at a time, while that pin
+# arrives more than SKEW_PS before the clock's latest sink at the slow
+# corner. A step is kept only where the pin stays 1 ps or more below that
+# latest sink, the worst hold slack at the macro's other input pins stays at
+# HOLD_FLOOR or above (or does not fall where it stood below), and the worst
+# setup slack through the macro's output pins stays at SETUP_TARGET or above
+# (or does not fall), at any corner and in either mode. Returns the number of
+# steps kept.
+
+proc macro_clock_vt_worst {pins property} {
+  set worst 1e9
+  foreach pin $pins {
+    set value [get_property $pin $property]
+    if {[string is double -strict $value] && $value < $worst} {
+      set worst $value
+    }
+  }
+  return $worst
+}
+
+proc macro_clock_vt {clock_name skew_ps setup_target hold_floor} {
+  set block [ord::get_db_block]
+  # the clock's sinks: register and macro clock pins, clock gates aside
+  set sinks {}
+  set buffers {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver $iterm
+      } elseif {[$iterm getIoType] eq "INPUT"} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    set driver_pin [get_pins -quiet [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    if {[llength $driver_pin] != 1 || $clock_name ni [lmap clock [get_property $driver_pin clocks] {get_name $clock}]} {
+      continue
+    }
+    set macro_loads {}
+    set other_loads 0
+    foreach load $loads {
+      set inst [$load getInst]
+      set master [$inst getMaster]
+      set pin [get_pins -quiet [$inst getName]/[[$load getMTerm] getName]]
+      if {[llength $pin] != 1} {
+        error "macro_clock_vt: no timing pin for [$inst getName]/[[$load getMTerm] getName]"
+      }
+      if {[$master isBlock]} {
+        lappend macro_loads $load
+        lappend sinks $pin
+      } else {
+        incr other_loads
+        if {[get_property $pin is_clock] && ![regexp {^(ICG|BUF|INV|CKINV|HB)} [$master getName]]} {
+          lappend sinks $pin
+        }
+      }
+    }
+    if {[llength $macro_loads] == 1 && $other_loads == 0 && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      set load [lindex $macro_loads 0]
+      lappend buffers [list [$driver getInst] [$load getInst] [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]]
+    }
+  }
+  set latest -1e30
+  foreach pin $sinks {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+      error "macro_clock_vt: no clock arrival at [get_full_name $pin]"
+    }
+    set latest [expr {max($latest, $arrival)}]
+  }
+  utl::info FLW 120 [format "macro_clock_vt: %s has %d sinks, latest %.1f ps at the slow corner, %d buffers that clock one macro pin" \
+    $clock_name [llength $sinks] $latest [llength $buffers]]
+  set kept 0
+  foreach entry $buffers {
+    lassign $entry driver macro clock_pin
+    set cell [get_cells [$driver getName]]
+    set macro_cell [get_cells [$macro getName]]
+    set inputs {}
+    foreach pin [get_pins -of_objects $macro_cell -filter "direction == input"] {
+      if {![get_property $pin is_clock]} {
+        lappend inputs $pin
+      }
+    }
+    set outputs [get_pins -of_objects $macro_cell -filter "direction == output"]
+    set start [get_property $clock_pin arrival_max_rise]
+    while {1} {
+      set arrival [get_property $clock_pin arrival_max_rise]
+      if {$arrival >= $latest - $skew_ps} {
+        break
+      }
+      set master [get_property $cell ref_name]
+      set twin [clock_vt_flavour $master slower]
+      if {$twin eq ""} {
+        break
+      }
+      set hold_before [macro_clock_vt_worst $inputs slack_min]
+      set setup_before [macro_clock_vt_worst $outputs slack_max]
+      replace_cell $cell [lindex [get_lib_cells */$twin] 0]
+      set new_arrival [get_property $clock_pin arrival_max_rise]
+      set hold_after [macro_clock_vt_worst $inputs slack_min]
+      set setup_after [macro_clock_vt_worst $outputs slack_max]
+      if {$new_arrival > $latest - 1.0 ||
+          ($hold_after < $hold_floor && $hold_after < $hold_before) ||
+          ($setup_after < $setup_target && $setup_after < $setup_before)} {
+        replace_cell $cell [lindex [get_lib_cells */$master] 0]
+        utl::info FLW 121 [format "macro_clock_vt: %s kept at %s: at %s the pin would arrive at %.1f ps, macro hold %.2f to %.2f ps, setup %.2f to %.2f ps" \
+          [$driver getName] $master $twin $new_arrival $hold_before $hold_after $setup_before $setup_after]
+        break
+      }
+      incr kept
+    }
+    set arrival [get_property $clock_pin arrival_max_rise]
+    if {$arrival != $start} {
+      utl::info FLW 122 [format "macro_clock_vt: %s now %s, %s from %.1f to %.1f ps at the slow corner" \
+        [$driver getName] [get_property $cell ref_name] [get_full_name $clock_pin] $start $arrival]
+    }
+  }
+  utl::info FLW 123 "macro_clock_vt: $kept flavour steps kept"
+  return $kept
+}
+
+macro_clock_vt core_clk 66 $setup_target $hold_floor
+report_state macro_clock_vt
+
 # The next lower threshold of a cell, or "" where there is none or the flow
 # does not use it
 proc faster_flavour {master} {
