@@ -1,4 +1,4 @@
-# Electrical repair on the ECO's routed and extracted database
+# Electrical and hold repair on the ECO's routed and extracted database
 #
 # The ECO repairs slew and capacitance on placement estimates for the nets
 # that it changes, and some of those nets come out slower once routed. In run
@@ -13,6 +13,17 @@
 # new global routes, routes every net again in detail and extracts again.
 # Where nothing is over a limit it writes the database and the extraction
 # unchanged.
+#
+# Hold is repaired in the same stage, before its one detailed route. In run
+# release_9 the ECO's extraction after its routing read -48.35 ps of hold
+# (254 endpoints under zero at any corner): the AXI read-data port registers
+# of two host_clk leaves that the ECO's leaf split had cloned read -32 to
+# -51 ps at FF, their clock 76 ps after the register that the port budgets
+# count from, where the ECO had repaired them on a placement estimate of the
+# clones' new nets; the rest were scan inputs a few ps under. The threshold-
+# voltage step that follows moves no pin, so it cannot add the delay. The
+# hold repair keeps the ECO's margins: 15 ps of hold, and no hold buffer on a
+# path with less than 20 ps of setup slack; it may use the HB delay cells.
 #
 # Reads 5_eco_routed.odb and 5_eco_after.spef; writes 5_eco_slew.odb and
 # 5_eco_slew.spef, which the threshold-voltage step reads.
@@ -51,8 +62,9 @@ proc report_state {label} {
 }
 report_state before
 lassign [violation_counts] slews caps
-if {$slews == 0 && $caps == 0} {
-  utl::info FLW 110 "eco_slew: no pin over a slew or capacitance limit on the extraction; database unchanged"
+set hold_worst [sta::worst_slack_cmd min]
+if {$slews == 0 && $caps == 0 && $hold_worst >= 0} {
+  utl::info FLW 110 "eco_slew: no pin over a slew or capacitance limit and no hold check under zero on the extraction; database unchanged"
   write_db $::env(RESULTS_DIR)/5_eco_slew.odb
   file copy -force $spef_in $spef_out
   exit
@@ -102,6 +114,14 @@ foreach corner $::env(CORNERS) {
 set ::env(SLEW_MARGIN) 10
 repair_design_helper
 report_state repaired
+
+# Hold, with the ECO's margins and cells (flow/eco.tcl)
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7*]
+set ::env(HOLD_SLACK_MARGIN) 15
+set ::env(SETUP_SLACK_MARGIN) 20
+repair_timing_helper -hold -max_passes 1000000
+set_dont_use [get_lib_cells */HB*xp67_ASAP7*]
+report_state hold_repaired
 
 # Only new and resized cells move
 set locked {}

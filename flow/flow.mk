@@ -130,9 +130,10 @@ $(ECO_RESULTS)/5_eco_routed.odb: $(ECO_INPUT) $(FLOW_STAMPS)/eco.sha1
 	$(ORFS) run FLOW_VARIANT=eco RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 		ECO_INPUT_DB=$(abspath $(ECO_INPUT)) NUM_CORES=$(ROUTE_CORES)
 
-# Electrical repair on the ECO's extraction (flow/eco_slew.tcl): where a pin
-# is over a slew or capacitance limit once routed, the nets that the repair
-# changes are routed again; otherwise the database passes unchanged.
+# Electrical and hold repair on the ECO's extraction (flow/eco_slew.tcl):
+# where a pin is over a slew or capacitance limit or a hold check is under
+# zero once routed, the nets that the repair changes get new global routes
+# and every net is routed again; otherwise the database passes unchanged.
 $(FLOW_STAMPS)/eco_slew.sha1: FORCE
 	@$(call flow_stamp,flow/eco_slew.tcl constraints/func.sdc constraints/flow.sdc)
 
