@@ -1167,7 +1167,12 @@ its own latest register stays below the latest of the clock. Cells above a
 staging memory's clock pin are not slowed. On run eco_trial_2's routed
 database this took the registers' arrivals at SS from 279.6 to 400.7 ps
 to 283.7 to 360.8 ps; the earliest registers' branches then stood at R,
-the slowest flavour, which bounds what the method reaches.
+the slowest flavour, which bounds what the method reaches. The buffers
+that clock one macro pin alone are left at SL by the ECO's balancing; the
+threshold-voltage step after routing slows each of them one flavour at a
+time while its pin lies more than 66 ps before the latest core_clk sink at
+SS, keeping a step only where the macro's hold stays at its floor and the
+setup of paths from the macro at its target.
 
 Before the ECO, a stage of its own (``make trunk``) widens the core_clk
 tree's trunk, where ``CLOCK_TRUNK_MIN_PS`` is set (8 ps by default; empty
@@ -1199,12 +1204,28 @@ register files' inputs, and the width failed M6.W.3 and M7.W.3. In run
 trunk_trial_2 the trunk stage routed the 30 nets at three times the width.
 27 of them came out faster, but the root net from the west pin, held to M6
 and M7, took a longer route (26.7 to 48.8 ps of wire at SS), and every sink
-lies below it: after the ECO's balancing the latest core_clk sink stood at
-372.6 ps at SS. The root net is therefore left out of the rule and the
-layer range, and in run trunk_trial_3 the ECO's balancing then put the
-latest core_clk sink at 344.1 ps at SS. Release 1.1 (run release_6) is built
-this way, with the electrical repair stage after the ECO; its clock-tree
-figures are in the table above.
+lies below it, so trunk_trial_3 and release 1.1 (run release_6) left it out
+of the rule and the layer range. Left to its own route, it came out at
+206 um in run release_8, much of it on M4 and M5, with 55.7 ps of wire and
+168 ps of slew at its two loads. Routed again globally on that layout with
+the wide rule on M6 and M7, it took a straight path (148 um of M6 and 18 um
+of M7), so it is a trunk net again: in run release_9 it was routed on
+142.5 um of M6 and 14.6 um of M7 with 25.4 ps of wire and 79 ps of slew at
+its loads, and the first tree buffer's output arrived 41.7 ps earlier than
+in release_8.
+
+The same stage splits each core_clk leaf whose slowest load has
+``LEAF_FAR_PS`` or more of wire delay at SS (30 ps by default), on the
+extraction of the routed design and before its trunk is made anew: the
+leaf's loads are parted in two groups by place, a clone of the leaf buffer on
+the same input net drives the group of the slowest load from its centre, and
+the buffer moves to the other group's centre, so every register keeps its
+number of stages. The new and moved buffers are placed with every other cell
+held where it is. In run release_8 one leaf drove five clock gates 40 to
+45 um away over 51 to 54 ps of wire, and their registers were the tree's
+latest by 48 ps; the ECO's own leaf split looks for a gap of 40 um between
+the loads and runs after the balancing. In release_9 the stage split three
+leaves, that one among them.
 
 IR drop
 -------

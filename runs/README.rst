@@ -260,3 +260,13 @@ stage did not produce that figure.
      - 0 (detailed routing)
      - 85,589 (synthesis)
      - \-
+   * - `release_9 <release_9.rst>`_ (make signoff --record in a fresh clone of 714b2d6 in release_8's build folder, from the trunk stage; clone moved to dc5eb86 during the ECO; electrical repair stopped and started again at 5fbd4b8 with hold repair)
+     - c25ab58
+     - electrical and hold repair (running at this row's commit)
+     - -9.06 (ECO's extraction after routing)
+     - -0.31
+     - -48.35 (ECO's extraction after routing)
+     - 0
+     - 0 (ECO's routing)
+     - 85,589 (synthesis)
+     - \-

@@ -41,17 +41,21 @@ and register-file views in both modes, not only on their delays, and the abstrac
 the block (an L-shaped outline on the OVERLAP layer, no obstruction in the square; see the integration notes, Floorplan
 and power).
 
-Main has no signed-off layout. Both layouts of this RTL were stopped in the ECO, once the core_clk tree was seen to
-miss the clock-tree targets by far. Run `release_7` (commit 46ac51e) had a tree that doubled back through a long-wire
-buffer to the chunk-state registers, 437.9 ps at SS after the ECO's balancing. Run `release_8` (synthesis to placement
-in a fresh clone of commit c977747 into an empty build folder, then `make signoff SIGNOFF_FLAGS=--record NUM_CORES=8
-SIGNOFF_CORES=12` at commit 9bc85cc in the same folder from the clock tree) moved those far-hung leaf groups at the
-tree step and routed with 0 overflow and 0 violations, but its balanced tree reached 284.7 to 433.5 ps at SS, against
-350 ps and 80 ps of skew (run record release_8). Its routed tree shows two further causes: the root net from the west
-pin runs 206 um, much of it on M4 and M5, with 55.7 ps of wire and 168 ps of slew at its loads (27.9 ps of wire in
-release 1.0), and one clock gate sits 51 ps of wire from its leaf buffer. Both clock-tree rows stay open in
-`signoff/pending`. No sign-off figure of this RTL exists yet. The last signed-off layout is release 1.1, which has the
-faults above.
+Main has no signed-off layout yet. The first two layouts of this RTL, runs `release_7` and `release_8`, were stopped
+in the ECO once the core_clk tree was seen to miss the clock-tree targets by far (437.9 and 433.5 ps latest sink at SS
+after the ECO's balancing, against 350). Release_8's routed tree showed why: the root net from the west pin ran
+206 um, much of it on M4 and M5 (55.7 ps of wire, 168 ps of slew at its loads), and five clock gates sat 51 to 54 ps
+of wire from their leaf buffer (run record release_8). The trunk stage now routes the root net wide on M6 and M7
+with the other trunk nets and splits such leaves, and run `release_9` took release_8's routed database through it
+(run record release_9): after the ECO's balancing core_clk's sinks stood at 245.9 to 342.0 ps at SS, so the latest
+sink is under 350 ps on that extraction, and the skew over every sink, 96.1 ps against 80, is bound by the macro
+clock pins, which the balancing leaves at the fastest flavour (the registers alone spread over 66.4 ps). The ECO's
+routing then left 48.35 ps of hold missed at the AXI read-data port registers of two host_clk leaves that the ECO's
+own leaf split had parted, so the electrical repair stage now also repairs hold before its routing, and the
+threshold-voltage step slows the buffers that clock one macro alone where the macro's timing allows. At this commit
+release_9 was in that electrical and hold repair stage, with the threshold-voltage step, finish and the sign-off run
+still to come; no sign-off figure of this RTL exists yet. Both clock-tree rows stay open in `signoff/pending`. The last
+signed-off layout is release 1.1, which has the faults above.
 
 Open weaknesses of the repairs, found while making them and not yet closed:
 
@@ -112,8 +116,8 @@ How release 1.1 closed the clock-tree targets (run records trunk_trial_1 to trun
 
 - The latest core_clk registers of release_5 sat beside the west pin, and their clock crossed to the tree's centre
   and back over about 320 um of minimum-width wire (111 ps at SS). A flow stage before the ECO (`make trunk`,
-  `flow/trunk.tcl`) routes the tree's inner nets of 8 ps or more of wire delay, but the root net, again at three
-  times the minimum width on M6 and M7 (an even multiple breaks the deck's M6.W.3 / M7.W.3 rules, as
+  `flow/trunk.tcl`) routes the tree's inner nets of 8 ps or more of wire delay (in release 1.1 all but the root net;
+  since release_9 the root net too) again at three times the minimum width on M6 and M7 (an even multiple breaks the deck's M6.W.3 / M7.W.3 rules, as
   `trunk_trial_1` found), and the ECO balances and repairs on the extraction of that routed trunk (in
   `trunk_trial_1` it had balanced on an estimate and missed hold at FF by 11.37 ps). `CLOCK_TRUNK_MIN_PS=` on make's
   command line builds without it.
