@@ -260,13 +260,13 @@ stage did not produce that figure.
      - 0 (detailed routing)
      - 85,589 (synthesis)
      - \-
-   * - `release_9 <release_9.rst>`_ (make signoff --record in a fresh clone of 714b2d6 in release_8's build folder, from the trunk stage; clone moved to dc5eb86 during the ECO; electrical repair stopped and started again at 5fbd4b8 with hold repair)
+   * - `release_9 <release_9.rst>`_ (make signoff --record in a fresh clone of 714b2d6 in release_8's build folder, from the trunk stage; clone moved to dc5eb86 during the ECO; electrical repair stopped and started again at 5fbd4b8 with hold repair; sign-off FAIL: electrical, clocks)
      - c25ab58
-     - electrical and hold repair (running at this row's commit)
-     - -9.06 (ECO's extraction after routing)
-     - -0.31
-     - -48.35 (ECO's extraction after routing)
+     - GDS and whole sign-off run (SIGNOFF FAIL: slew 336.2 ps at 26 pins, clock-pin slew 65.8 ps at 2 pins)
+     - +10.8 (sign-off)
      - 0
-     - 0 (ECO's routing)
-     - 85,589 (synthesis)
-     - \-
+     - +9.7 (FF, sign-off)
+     - 0
+     - 0 (every routing); ``drc`` pass
+     - 85,567 (sign-off's count of the synthesized netlist)
+     - 14,913.6 (sign-off's record)

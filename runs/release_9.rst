@@ -169,9 +169,90 @@ cannot repair 50 ps of hold. The stage now repairs hold too, with the ECO's
 margins (commit 5fbd4b8), and ``make signoff`` was started again in the same
 clone; the stamps kept every stage up to the ECO.
 
-At this record's commit
------------------------
+The electrical and hold repair
+------------------------------
 
-The electrical and hold repair stage was running; the threshold-voltage
-step, finish, GDS, the sign-off run and the project's own checks had not
-run, so this record holds no sign-off figure yet.
+On the ECO's extraction after its routing the stage found 8 pins over the
+slew limit and -51.26 ps of hold (both corners and modes). ``repair_design``
+left 5 pins over the limit on its estimate; the hold repair (1,483 endpoints
+within its 15 ps margin) took the estimate's worst hold to -1.04 ps
+(RSZ-0064: not every check reached the margin). 2,939 nets changed and
+every net was routed again in detail: 0 violations, 699,505 um, 76 min,
+44.1 GB peak on 12 threads. On its extraction after that routing: setup
+-3.18 ps, hold +1.14 ps, and 36 pins over the slew limit, none of which the
+stage had seen before its routing. The pins are loads of one net,
+``net13116``, which ``place13117``, a BUFx10 at SL inserted by the
+placement stage's repair, drives to 69 loads (``runs/release_9/stages.txt``, ``slew_net.tcl``): the
+net's new route put its far loads at 336 ps.
+
+The threshold-voltage step
+--------------------------
+
+Its balancing on the routed extraction started from core_clk sinks at
+244.9 to 341.7 ps at SS and slowed six cells (96.9 ps of skew; 64.2 ps at
+FF). The new macro step kept 22 flavour steps on 17 of the 23 macro clock
+buffers and refused the rest where the macro's worst hold would have fallen
+under the 10 ps floor (for example ``macro_clock_buffer_18``, the earliest,
+at R: hold 13.30 to 6.94 ps). The earliest macro pin moved from 244.6 to
+252.9 ps, so the skew over every sink at SS is about 88.8 ps on this
+extraction, still over 80. Setup swaps (11 cells) and one hold swap then
+gave +11.14 ps of setup and +10.10 ps of hold on the step's own lines; the
+slew pass swapped the two drivers it found and left 40 pins over 95% of the
+limit, the slowest at 336 ps, because the driver of ``net13116`` is at SL
+already.
+
+Finish and sign-off
+-------------------
+
+Finish and the GDS took about 5 minutes. ``signoff run --record`` on 12
+threads ran from about 07:48 to 08:51 and gave **SIGNOFF FAIL**: 26 checks
+passed, ``clocks`` and ``electrical`` failed; not applicable: frozen,
+antenna, rebuilt, levels, faults, record (``runs/release_9/
+signoff_lines.txt``, with the figures that ``--record`` wrote in the run's
+clone; the project's ``runs/signoff.csv`` keeps release 1.1's). In detail:
+
+- ``slack`` passed (48 of 48 items): the worst slacks in the sign-off
+  reports were setup +10.8 ps (functional mode, SS) and hold +9.7 ps
+  (functional mode, FF), shift mode's worst hold +10.9 ps at FF. The notes
+  mark every path that touches the SRAM and register-file views as an
+  estimate (typical-only views, derated 10% in delay and in their checks).
+- ``electrical`` failed (11 of 13): 26 pins over the 320 ps slew limit at
+  FF in both modes, the worst 336.2 ps at ``_114967_/A2``, the loads of
+  ``net13116`` above.
+- ``clocks`` failed (14 of 16): clock-pin slew 65.8 ps at TT (limit 60) at
+  ``u_doorbell.lookup_resp_valid``, 2 of 18,764 pins, in both modes; that
+  register is the far load of ``clknet_leaf_97_core_clk_root_regs`` (22.4 ps
+  of wire at SS on the trunk stage's extraction, under the split step's
+  30 ps).
+- ``lock``, ``size``, ``placement``, ``structure``, ``design``, ``grid``,
+  ``bench``, ``coverage``, ``equiv``, ``lvs``, ``crossings``, ``rtl``,
+  ``gatesim`` (24 of 24), ``parasitics``, ``corners``, ``power`` (153.8 mW,
+  an estimate), ``macros``, ``drc``, ``mutants``, ``ir``, ``exceptions``,
+  ``constrained``, ``sdc``, ``routing`` and ``goals`` passed.
+
+So release_9 is not signed off. The project's own checks (``make -k
+checks``) ran after the sign-off command. The clock-tree report on the
+sign-off parasitics (``runs/release_9/clock_tree.txt``) gave core_clk's
+worst insertion at 341.7 / 278.6 / 249.6 ps at SS / TT / FF (limit 350,
+met) and its skew over every sink at 88.9 / 73.9 / 69.9 ps (limit 80,
+missed at SS; 66.0 ps over the registers alone at SS); host_clk 334.5 ps
+and 79.2 ps at SS, ring_clk 313.1 ps and 7.7 ps at SS. The report exits
+with its miss, so ``make signoff`` fails on it as well. The other own
+checks (hold buffers, threshold-voltage share, utilization, the four-state
+reset check, scan shift) had not finished at this record's commit and are
+not in this record.
+
+What the next layout needs
+--------------------------
+
+- The electrical repair must hold its result through its own routing: the
+  net of 69 loads came out 17% slower once routed again. Either the stage
+  repairs once more on its routed extraction where a pin is over, or the
+  repair keeps a larger margin on nets of many loads.
+- The leaf split's threshold, or a slew rule of its own: the clock pin at
+  65.8 ps of slew at TT sits 22.4 ps of wire from its leaf.
+- The macro clock pins: their buffers hang one stage above the clock gates,
+  and slowing them by flavour stops where the macro's hold falls under
+  10 ps; the skew over every sink stays near 89 ps.
+- The ECO's leaf split belongs before the ECO's extraction (the trunk stage),
+  so that the ECO repairs hold on extracted clock nets.

@@ -46,15 +46,14 @@ in the ECO once the core_clk tree was seen to miss the clock-tree targets by far
 after the ECO's balancing, against 350). Release_8's routed tree showed why: the root net from the west pin ran
 206 um, much of it on M4 and M5 (55.7 ps of wire, 168 ps of slew at its loads), and five clock gates sat 51 to 54 ps
 of wire from their leaf buffer (run record release_8). The trunk stage now routes the root net wide on M6 and M7
-with the other trunk nets and splits such leaves, and run `release_9` took release_8's routed database through it
-(run record release_9): after the ECO's balancing core_clk's sinks stood at 245.9 to 342.0 ps at SS, so the latest
-sink is under 350 ps on that extraction, and the skew over every sink, 96.1 ps against 80, is bound by the macro
-clock pins, which the balancing leaves at the fastest flavour (the registers alone spread over 66.4 ps). The ECO's
-routing then left 48.35 ps of hold missed at the AXI read-data port registers of two host_clk leaves that the ECO's
-own leaf split had parted, so the electrical repair stage now also repairs hold before its routing, and the
-threshold-voltage step slows the buffers that clock one macro alone where the macro's timing allows. At this commit
-release_9 was in that electrical and hold repair stage, with the threshold-voltage step, finish and the sign-off run
-still to come; no sign-off figure of this RTL exists yet. Both clock-tree rows stay open in `signoff/pending`. The last
+with the other trunk nets and splits such leaves, and run `release_9` took release_8's routed database through it,
+the ECO, the electrical repair (which now also repairs hold), the threshold-voltage step (which now also slows the
+buffers that clock one macro alone where the macro's timing allows), finish and the sign-off run (run record
+release_9; `make signoff SIGNOFF_FLAGS=--record NUM_CORES=8 SIGNOFF_CORES=12` in a clone of commit 5fbd4b8 in
+release_8's build folder). The clock-tree report on its sign-off parasitics gave core_clk 341.7 / 278.6 / 249.6 ps of worst insertion at SS /
+TT / FF (limit 350, met) and 88.9 / 73.9 / 69.9 ps of skew over every sink (limit 80, missed at SS; 66.0 ps over the
+registers alone), bound by the FIFO register files' core_clk pins, whose buffers the threshold-voltage step could
+not slow further without their hold falling under 10 ps. The sign-off run gave SIGNOFF FAIL: setup (+10.8 ps) and hold (+9.7 ps) passed in both modes at every corner (estimates, as they rest on the typical-only macro views), and so did DRC, LVS, IR drop and the function checks, but `electrical` failed on 26 pins up to 336.2 ps of slew against 320 at FF, the loads of one net of 69 loads that the electrical repair's own routing made slower, and `clocks` on two register clock pins at 65.8 ps of slew at TT against 60. Release_9 is therefore not a release; its build folder is kept for the next repair. Both clock-tree rows stay open in `signoff/pending`. The last
 signed-off layout is release 1.1, which has the faults above.
 
 Open weaknesses of the repairs, found while making them and not yet closed:
