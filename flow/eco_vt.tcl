@@ -19,13 +19,18 @@
 # hold buffers sized down for hold alone drove 19 pins over the limit).
 
 source $::env(SCRIPTS_DIR)/load.tcl
+# The typical corner beside the flow's two, for sign-off's clock-pin slew
+# limit at TT (below); the slow and fast corners stay the worst for every
+# other check of this step
+set ::env(CORNERS) "$::env(CORNERS) typ"
+set ::env(TYP_LIB_FILES) "$::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)"
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/5_eco_slew.odb
+read_db $::env(RESULTS_DIR)/5_eco_touchup.odb
 set block [ord::get_db_block]
 
 proc read_extraction {} {
   foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_slew.spef
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_touchup.spef
   }
 }
 
@@ -217,6 +222,46 @@ proc macro_clock_vt {clock_name skew_ps setup_target hold_floor} {
 
 macro_clock_vt core_clk 66 $setup_target $hold_floor
 report_state macro_clock_vt
+
+# Clock-pin slew at TT
+#
+# A slower flavour raises the slew at a tree cell's loads, and sign-off holds
+# every clock pin to 60 ps at TT: after this step in release_9 it read
+# 65.8 ps at the far register of a core_clk leaf. The driver of each clock
+# pin over 54 ps at TT (90% of the limit; flow/clock_pin_slew.tcl) takes the
+# next faster flavour, one step a round, until no pin is over or no driver
+# has a faster flavour.
+source flow/clock_pin_slew.tcl
+set clock_slew_steps 0
+for {set round 1} {$round <= 3} {incr round} {
+  set over [clock_pin_slew_over typ 54]
+  set drivers [dict create]
+  foreach pair $over {
+    set pin [sta::find_pin [lindex $pair 0]]
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] [get_cells -of_objects $driver]
+    }
+  }
+  set done 0
+  dict for {name cell} $drivers {
+    set master [get_property $cell ref_name]
+    if {[regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem flavour]} {
+      set twin $stem[dict get {R L L SL} $flavour]
+      if {[llength [get_lib_cells -quiet */$twin]]} {
+        replace_cell $cell [lindex [get_lib_cells */$twin] 0]
+        incr done
+      }
+    }
+  }
+  incr clock_slew_steps $done
+  utl::info FLW 138 [format "eco_vt: clock-pin slew round %d, %d pins over 54 ps at TT, %d drivers made faster" \
+    $round [llength $over] $done]
+  if {$done == 0} {
+    break
+  }
+}
+set over [clock_pin_slew_over typ 54]
+utl::info FLW 139 "eco_vt: $clock_slew_steps flavour steps for clock-pin slew, [llength $over] clock pins left over 54 ps at TT[expr {[llength $over] ? ", worst [lindex $over 0]" : ""}]"
 
 # The next lower threshold of a cell, or "" where there is none or the flow
 # does not use it

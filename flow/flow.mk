@@ -115,7 +115,7 @@ $(FLOW_STAMPS)/eco.sha1: FORCE
 	@$(call flow_stamp,flow/eco.tcl flow/clock_eco.tcl flow/clock_trunk.tcl flow/clock_vt.tcl flow/hold_trim.tcl constraints/func.sdc constraints/flow.sdc,$(TRUNK_SETTINGS))
 
 $(FLOW_STAMPS)/eco_vt.sha1: FORCE
-	@$(call flow_stamp,flow/eco_vt.tcl flow/clock_vt.tcl)
+	@$(call flow_stamp,flow/eco_vt.tcl flow/clock_vt.tcl flow/clock_pin_slew.tcl)
 
 # The trunk stage's detailed routing runs at 12 threads, as in trunk_trial_3
 # (42.8 GB at its peak; 39.3 GB at eight threads in trunk_trial_2), so it
@@ -141,10 +141,23 @@ $(ECO_RESULTS)/5_eco_slew.odb: $(ECO_RESULTS)/5_eco_routed.odb $(FLOW_STAMPS)/ec
 	$(ORFS) run FLOW_VARIANT=eco RUN_SCRIPT=flow/eco_slew.tcl RUN_LOG_NAME_STEM=5_4b_eco_slew \
 		NUM_CORES=$(ROUTE_CORES)
 
-# The threshold-voltage step moves no pin and reads the extraction of the
-# electrical repair (5_eco_slew.spef), so it is a stage of its own, which can
-# run again without the ECO's routing.
-$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_eco_slew.odb $(FLOW_STAMPS)/eco_vt.sha1
+# Slew touch-up on the electrical stage's routed extraction
+# (flow/eco_touchup.tcl): a data net with a pin over 90% of the slew limit
+# at any corner gets buffers for its groups of loads, a clock net with a pin
+# over 90% of sign-off's clock-pin limit at TT a twin of its driver for its
+# far loads; only the changed nets are routed again. With nothing over, the
+# database passes unchanged.
+$(FLOW_STAMPS)/eco_touchup.sha1: FORCE
+	@$(call flow_stamp,flow/eco_touchup.tcl flow/clock_pin_slew.tcl constraints/func.sdc constraints/flow.sdc)
+
+$(ECO_RESULTS)/5_eco_touchup.odb: $(ECO_RESULTS)/5_eco_slew.odb $(FLOW_STAMPS)/eco_touchup.sha1
+	$(ORFS) run FLOW_VARIANT=eco RUN_SCRIPT=flow/eco_touchup.tcl RUN_LOG_NAME_STEM=5_4c_eco_touchup \
+		NUM_CORES=$(ROUTE_CORES)
+
+# The threshold-voltage step moves no pin and reads the touch-up's
+# extraction (5_eco_touchup.spef), so it is a stage of its own, which can
+# run again without routing.
+$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_eco_touchup.odb $(FLOW_STAMPS)/eco_vt.sha1
 	$(ORFS) run FLOW_VARIANT=eco RUN_SCRIPT=flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_5_eco_vt \
 		NUM_CORES=$(NUM_CORES)
 
