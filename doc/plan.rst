@@ -1147,10 +1147,19 @@ capacitance limit, repairs it there, places the new cells with every other
 cell locked, gives the changed nets new global routes and routes every net
 again in detail, as the ECO does: in run trunk_trial_3 one net that the
 ECO's repair had made and judged at 225 ps of slew on the placement
-estimate stood at 337 ps at SS once routed. Last, a threshold-voltage step
-on the routed extraction slows early core_clk branches once more and swaps
-cells on paths still short of 10 ps of setup, hold or slew, with no pin
-moved. The tree step repairs hold with 10 ps of margin and may use the HB
+estimate stood at 337 ps at SS once routed. That stage's own routing can
+leave pins over again (run release_9: 36 pins to 338.7 ps, the far loads of
+a 69-load net with 17 ps at its driver and 109 ps of wire delay to its far
+pins), so a slew touch-up reads its extraction with TT loaded too: a data
+net with a pin over 90% of the slew limit gets a larger driver where the
+driver itself is slow, or else a buffer for each group of about 24 loads
+by place; a clock net with a register or macro clock pin over 95% of
+sign-off's 60 ps clock-pin limit at TT is parted in two by place with a
+twin of its driver; only the changed nets are routed again, with every other
+wire kept. Last, a threshold-voltage step on the routed extraction slows
+early core_clk branches once more and swaps cells on paths still short of
+10 ps of setup, hold or slew, with no pin moved; after its balancing, the
+driver of any such pin over 57 ps at TT takes a faster flavour. The tree step repairs hold with 10 ps of margin and may use the HB
 delay cells for it. The ECO repairs setup with 80 ps of margin, hold with 15
 ps and slew with 10% below the limit, since in run release_3 its repair lost
 67 ps of setup and 11 ps of hold between its own estimates and the extraction

@@ -4,10 +4,12 @@
 # set_max_transition -clock_path is not checked at register clock pins (a
 # probe on release_9's threshold-voltage database read 65.8 ps at TT at a
 # register's clock pin with a 54 ps clock-path limit and no violation), so
-# the pins are read one by one at the scene named CORNER: every register
-# clock pin and every other input pin on a net of the database's clock type
-# but those of the tree's buffers and inverters (clock gates and macro clock
-# pins).
+# the pins are read one by one at the scene named CORNER: the clock's sinks
+# as sign-off counts them, every register clock pin and every macro pin on a
+# net of the database's clock type (release_9's sign-off read 18,764 pins,
+# its sinks of the three clocks, and two over; the clock gates are cells of
+# the tree to it: on release_9's electrical-stage extraction 415 sinks and
+# gates read over 54 ps at TT, most of them gates, up to 97.7 ps).
 #
 # clock_pin_slew_over CORNER LIMIT_PS returns {pin slew_ps} pairs, worst
 # first, of the pins over LIMIT_PS at the rise or fall transition.
@@ -23,7 +25,7 @@ proc clock_pin_slew_over {corner limit_ps} {
       continue
     }
     foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] ne "INPUT" || [regexp {^(BUF|INV|CKINV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      if {[$iterm getIoType] ne "INPUT" || ![[[$iterm getInst] getMaster] isBlock]} {
         continue
       }
       # (a database name escapes the brackets, so it serves as a pattern)

@@ -18,8 +18,8 @@
 #   at its far loads, 109 ps of wire delay), and the loads are grouped by
 #   place (k-means, about 24 loads a group), each group behind a buffer of
 #   its own at its centre, driven by the old driver;
-# - parts each clock net that has a clock pin over 90% of sign-off's
-#   clock-pin limit at TT (54 of 60 ps) in two by place: a twin of its
+# - parts each clock net that has a register or macro clock pin over 95% of
+#   sign-off's clock-pin limit at TT (57 of 60 ps) in two by place: a twin of its
 #   driver, on the driver's input net, takes the group that holds the
 #   slowest pin, as the trunk stage's leaf split does;
 # places the new and resized cells with every other cell locked, routes the
@@ -60,11 +60,15 @@ source $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 read_extraction $spef_in
 
-# The platform's Liberty max_transition and sign-off's clock-pin limit at
-# TT, each held 10% below; the limits are applied in this session only (the
-# stage writes no constraints)
+# The platform's Liberty max_transition, held 10% below, and sign-off's
+# clock-pin limit at TT, held 5% below: this stage's extraction is sign-off's
+# own (the same extractor, rules and via resistances; release_9's far
+# register read 65.83 ps at TT in both), and only the threshold-voltage
+# step, which holds the same share, changes a clock pin's slew after it. The
+# data limit is applied in this session only (the stage writes no
+# constraints).
 set data_slew_limit_ps [expr {0.9 * 320}]
-set clock_slew_limit_ps [expr {0.9 * 60}]
+set clock_slew_limit_ps [expr {0.95 * 60}]
 set loads_per_group 24
 
 # Pins over a limit by the timer's own check: name, limit and slew
@@ -358,15 +362,16 @@ dict for {net_name pins} $data_nets {
     $net_name [llength $loads] [llength $pins] [lindex $pins 0] $driver_master $driver_slew [llength $groups] [$master getName]]
 }
 
-# Clock nets: the driver's twin, driven from the same net as the driver,
-# takes the group of loads that holds the slowest pin, the driver keeps the
-# other, as the trunk stage's leaf split does (flow/leaf_far_split.tcl)
+# Clock nets: the driver's twin (a buffer or a clock gate), on the same
+# input nets as the driver, takes the group of loads that holds the slowest
+# pin, the driver keeps the other, as the trunk stage's leaf split does
+# (flow/leaf_far_split.tcl)
 set clones 0
 dict for {net_name pins} $clock_nets {
   set net [$block findNet $net_name]
   lassign [net_ends $net] driver loads
   set driver_inst [$driver getInst]
-  if {![regexp {^BUF} [[$driver_inst getMaster] getName]] || [llength $loads] < 2} {
+  if {![regexp {^(BUF|ICG)} [[$driver_inst getMaster] getName]] || [llength $loads] < 2} {
     utl::warn FLW 133 "eco_touchup: clock net $net_name is driven by [[$driver_inst getMaster] getName] with [llength $loads] loads and is left"
     continue
   }
@@ -392,8 +397,12 @@ dict for {net_name pins} $clock_nets {
     $load disconnect
     $load connect $clone_net
   }
-  [$clone findITerm A] connect [[$driver_inst findITerm A] getNet]
-  [$clone findITerm Y] connect $clone_net
+  foreach iterm [$driver_inst getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL"} {
+      [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+  }
+  [$clone findITerm [[$driver getMTerm] getName]] connect $clone_net
   place_at $clone [centre $far]
   place_at $driver_inst [centre $near]
   utl::info FLW 134 [format "eco_touchup: clock net %s of %d loads (%d pins over, worst %s): %d loads to %s" \

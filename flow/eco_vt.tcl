@@ -228,13 +228,13 @@ report_state macro_clock_vt
 # A slower flavour raises the slew at a tree cell's loads, and sign-off holds
 # every clock pin to 60 ps at TT: after this step in release_9 it read
 # 65.8 ps at the far register of a core_clk leaf. The driver of each clock
-# pin over 54 ps at TT (90% of the limit; flow/clock_pin_slew.tcl) takes the
+# pin over 57 ps at TT (95% of the limit; flow/clock_pin_slew.tcl) takes the
 # next faster flavour, one step a round, until no pin is over or no driver
 # has a faster flavour.
 source flow/clock_pin_slew.tcl
 set clock_slew_steps 0
 for {set round 1} {$round <= 3} {incr round} {
-  set over [clock_pin_slew_over typ 54]
+  set over [clock_pin_slew_over typ 57]
   set drivers [dict create]
   foreach pair $over {
     set pin [sta::find_pin [lindex $pair 0]]
@@ -254,14 +254,14 @@ for {set round 1} {$round <= 3} {incr round} {
     }
   }
   incr clock_slew_steps $done
-  utl::info FLW 138 [format "eco_vt: clock-pin slew round %d, %d pins over 54 ps at TT, %d drivers made faster" \
+  utl::info FLW 138 [format "eco_vt: clock-pin slew round %d, %d pins over 57 ps at TT, %d drivers made faster" \
     $round [llength $over] $done]
   if {$done == 0} {
     break
   }
 }
-set over [clock_pin_slew_over typ 54]
-utl::info FLW 139 "eco_vt: $clock_slew_steps flavour steps for clock-pin slew, [llength $over] clock pins left over 54 ps at TT[expr {[llength $over] ? ", worst [lindex $over 0]" : ""}]"
+set over [clock_pin_slew_over typ 57]
+utl::info FLW 139 "eco_vt: $clock_slew_steps flavour steps for clock-pin slew, [llength $over] clock pins left over 57 ps at TT[expr {[llength $over] ? ", worst [lindex $over 0]" : ""}]"
 
 # The next lower threshold of a cell, or "" where there is none or the flow
 # does not use it
