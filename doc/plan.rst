@@ -1155,8 +1155,9 @@ net with a pin over 90% of the slew limit gets a larger driver where the
 driver itself is slow, or else a buffer for each group of about 24 loads
 by place; a clock net with a register or macro clock pin over 95% of
 sign-off's 60 ps clock-pin limit at TT is parted in two by place with a
-twin of its driver; only the changed nets are routed again, with every other
-wire kept. Last, a threshold-voltage step on the routed extraction slows
+twin of its driver; the changed nets get new global routes and every net is
+routed again in detail, since with the other wires kept the router stopped at
+scan-enable pins without access points. Last, a threshold-voltage step on the routed extraction slows
 early core_clk branches once more and swaps cells on paths still short of
 10 ps of setup, hold or slew, with no pin moved; after its balancing, the
 driver of any such pin over 57 ps at TT takes a faster flavour. The tree step repairs hold with 10 ps of margin and may use the HB

@@ -22,15 +22,11 @@
 #   sign-off's clock-pin limit at TT (57 of 60 ps) in two by place: a twin of its
 #   driver, on the driver's input net, takes the group that holds the
 #   slowest pin, as the trunk stage's leaf split does;
-# places the new and resized cells with every other cell locked, routes the
-# changed nets again with every other wire kept, and extracts again.
-#
-# An ECO's detailed route with the other wires kept can stop at a pin with no
-# access point (DRT-1231) on a net that no change touched; that net's wires
-# are then removed too and the route is run again, up to eight times, after
-# which every wire is routed again. Nothing over a limit: the database and
-# the extraction pass unchanged. The threshold-voltage step that follows
-# repairs setup on this stage's extraction.
+# places the new and resized cells with every other cell locked, gives the
+# changed nets new global routes, routes every net again in detail along
+# the global routes (below) and extracts again. Nothing over a limit: the
+# database and the extraction pass unchanged. The threshold-voltage step
+# that follows repairs setup on this stage's extraction.
 #
 # Reads 5_eco_slew.odb and 5_eco_slew.spef; writes 5_eco_touchup.odb and
 # 5_eco_touchup.spef.
@@ -444,46 +440,18 @@ foreach net [$block getNets] {
 utl::info FLW 135 "eco_touchup: [llength $changed] nets changed: $changed"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_eco_touchup_congestion.rpt
 
-# Detailed route of the changed nets with every other wire kept. Where the
-# router finds a pin without an access point (DRT-1231), that pin's net is
-# routed again too; after eight such rounds every net is.
-set rounds 0
-while {1} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_touchup_drc.rpt -verbose 1} message]
-  set route_log [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin_name]} {
-    error "eco_touchup: detailed_route: $message"
-  }
-  incr rounds
-  if {$rounds > 8} {
-    utl::warn FLW 136 "eco_touchup: eight rounds found pins without access points; every net is routed again"
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_touchup_drc.rpt -verbose 1
-    break
-  }
-  set slash [string last / $pin_name]
-  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-  if {$inst eq "NULL"} {
-    error "eco_touchup: detailed_route: no instance for $pin_name"
-  }
-  set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    error "eco_touchup: detailed_route: no net at $pin_name"
-  }
-  set net [$iterm getNet]
-  utl::warn FLW 137 "eco_touchup: $pin_name has no access point; net [$net getName] is routed again too"
-  if {[$net getWire] ne "NULL"} {
+# Every net is then routed again in detail along its global route, as in the
+# electrical stage. With every other wire kept, the detailed router stopped
+# twice in release_10 at the scan-enable pin of a register that no change
+# touched (DRT-1231, no access point), once 20% and once 90% into its first
+# pass, a different pin each time, after 14 and 15 minutes; trunk_trial_3's
+# ECO met the same on a scan-enable pin.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_touchup_drc.rpt -verbose 1
 if {![design_is_routed]} {
   error "eco_touchup: design has unrouted nets"
 }

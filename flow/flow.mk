@@ -145,9 +145,9 @@ $(ECO_RESULTS)/5_eco_slew.odb: $(ECO_RESULTS)/5_eco_routed.odb $(FLOW_STAMPS)/ec
 # (flow/eco_touchup.tcl): a data net with a pin over 90% of the slew limit
 # at any corner gets a larger driver or buffers for its groups of loads, a
 # clock net with a register or macro clock pin over 95% of sign-off's
-# clock-pin limit at TT a twin of its driver for its far loads; only the
-# changed nets are routed again. With nothing over, the database passes
-# unchanged.
+# clock-pin limit at TT a twin of its driver for its far loads; the changed
+# nets get new global routes and every net is routed again in detail. With
+# nothing over, the database passes unchanged.
 $(FLOW_STAMPS)/eco_touchup.sha1: FORCE
 	@$(call flow_stamp,flow/eco_touchup.tcl flow/clock_pin_slew.tcl constraints/func.sdc constraints/flow.sdc)
 
