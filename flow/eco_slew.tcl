@@ -26,7 +26,7 @@
 # path with less than 20 ps of setup slack; it may use the HB delay cells.
 #
 # Reads 5_eco_routed.odb and 5_eco_after.spef; writes 5_eco_slew.odb and
-# 5_eco_slew.spef, which the threshold-voltage step reads.
+# 5_eco_slew.spef, which the slew touch-up reads (flow/eco_touchup.tcl).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
