@@ -270,3 +270,13 @@ stage did not produce that figure.
      - 0 (every routing); ``drc`` pass
      - 85,567 (sign-off's count of the synthesized netlist)
      - 14,913.6 (sign-off's record)
+   * - `release_10 <release_10.rst>`_ (release_9's build folder and clone moved to 2098ed4, 5c54c9c and b15e280: make final NUM_CORES=8 from the new slew touch-up, two touch-up runs stopped; make signoff SIGNOFF_FLAGS=--record NUM_CORES=8 SIGNOFF_CORES=12; SIGNOFF PASS)
+     - c25ab58
+     - GDS and whole sign-off run (SIGNOFF PASS; core_clk skew 81.9 ps at SS against 80 by the clock-tree report)
+     - +11.2 (sign-off)
+     - 0
+     - +8.9 (FF, sign-off)
+     - 0
+     - 0 (every routing); ``drc`` pass
+     - 85,567 (sign-off's count of the synthesized netlist)
+     - 14,915.2 (sign-off's record)

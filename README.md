@@ -7,10 +7,11 @@ fetches transmit messages in 512-byte chunks through 16 KB of staging and sends 
 lands incoming puts in posted host buffers. Configuration arrives over a 32-bit register ring at 200 MHz. The block
 is `tailwind_rve`, one flat hard block on ASAP7 with 22 SRAM macros, built with OpenROAD-flow-scripts.
 
-![Floorplan of release 1.1](doc/layout_release_6.png)
+![Floorplan of run release_10](doc/layout_release_10.png)
 
-The picture is release 1.1's routed design (run `release_6`, commit c1e43d4, RTL 145416c), drawn without fill from its
-final database by `make layout-picture` (`scripts/layout_floorplan.py`): the twelve FIFO register files in a row
+The picture is main's routed design (run `release_10`, stages to commit b15e280, RTL c25ab58), drawn without fill from
+its final database by `make layout-picture` (`scripts/layout_floorplan.py`; release 1.1's, run `release_6`, is
+`doc/layout_release_6.png`): the twelve FIFO register files in a row
 under the AXI pins, the TX and RX staging banks, the message table and chunk-state macro at the west, the keep-out in
 the north-east corner, the pins of each interface on their edge, and the routed core_clk tree from the west pin, its
 first four levels drawn dark.
@@ -41,20 +42,25 @@ and register-file views in both modes, not only on their delays, and the abstrac
 the block (an L-shaped outline on the OVERLAP layer, no obstruction in the square; see the integration notes, Floorplan
 and power).
 
-Main has no signed-off layout yet. The first two layouts of this RTL, runs `release_7` and `release_8`, were stopped
-in the ECO once the core_clk tree was seen to miss the clock-tree targets by far (437.9 and 433.5 ps latest sink at SS
-after the ECO's balancing, against 350). Release_8's routed tree showed why: the root net from the west pin ran
-206 um, much of it on M4 and M5 (55.7 ps of wire, 168 ps of slew at its loads), and five clock gates sat 51 to 54 ps
-of wire from their leaf buffer (run record release_8). The trunk stage now routes the root net wide on M6 and M7
-with the other trunk nets and splits such leaves, and run `release_9` took release_8's routed database through it,
-the ECO, the electrical repair (which now also repairs hold), the threshold-voltage step (which now also slows the
-buffers that clock one macro alone where the macro's timing allows), finish and the sign-off run (run record
-release_9; `make signoff SIGNOFF_FLAGS=--record NUM_CORES=8 SIGNOFF_CORES=12` in a clone of commit 5fbd4b8 in
-release_8's build folder). The clock-tree report on its sign-off parasitics gave core_clk 341.7 / 278.6 / 249.6 ps of worst insertion at SS /
-TT / FF (limit 350, met) and 88.9 / 73.9 / 69.9 ps of skew over every sink (limit 80, missed at SS; 66.0 ps over the
-registers alone), bound by the FIFO register files' core_clk pins, whose buffers the threshold-voltage step could
-not slow further without their hold falling under 10 ps. The sign-off run gave SIGNOFF FAIL: setup (+10.8 ps) and hold (+9.7 ps) passed in both modes at every corner (estimates, as they rest on the typical-only macro views), and so did DRC, LVS, IR drop and the function checks, but `electrical` failed on 26 pins up to 336.2 ps of slew against 320 at FF, the loads of one net of 69 loads that the electrical repair's own routing made slower, and `clocks` on two register clock pins at 65.8 ps of slew at TT against 60. Release_9 is therefore not a release; its build folder is kept for the next repair. Both clock-tree rows stay open in `signoff/pending`. The last
-signed-off layout is release 1.1, which has the faults above.
+Main's layout is run `release_10` (run record release_10): release_9's database (synthesis to the electrical repair,
+commits 714b2d6 to 5fbd4b8, RTL c25ab58) taken on through a new slew touch-up stage, the threshold-voltage step, finish
+and GDS at commit b15e280, in release_9's build folder (`make final NUM_CORES=8`, then `make signoff
+SIGNOFF_FLAGS=--record NUM_CORES=8 SIGNOFF_CORES=12`). Release_9's sign-off had failed on 26 pins at 336.2 ps of slew
+(the far loads of a 69-load net whose wire, not its driver, made the slew) and on two register clock pins at 65.8 ps
+at TT; the touch-up gave that net three buffers, two other nets two each, two weak drivers larger cells and the leaf
+of the two registers a twin buffer, and routed every net again. **The sign-off run of release_10 gave SIGNOFF PASS**
+(28 checks passed; frozen, antenna, rebuilt, levels, faults and record not applicable): setup +11.2 ps (functional
+mode, SS) and hold +8.9 ps (FF, both modes), both estimates as they rest on the typical-only macro views with their
+delays and checks derated by 10%; clock-pin slew 52.2 ps at worst; DRC, LVS, IR drop (0.83%), power (153.8 mW, an
+estimate), gate-level simulation and every function check. `runs/signoff.csv` holds its recorded figures.
+
+The project's clock-tree report on that run's parasitics misses one target: core_clk's skew over every sink is 81.9 ps
+at SS against 80 (67.1 at TT, 65.0 at FF; 67.6 ps over the registers alone at SS), bound by the write FIFO register
+files' clock pins (earliest sink 260.7 ps at SS against the latest register at 342.6 ps), whose buffers the
+threshold-voltage step could not slow further without their hold falling under its 10 ps floor. Core_clk's worst
+insertion, 342.6 / 279.4 / 250.6 ps at SS / TT / FF, meets 350, and host_clk (333.5 ps, 78.5 ps of skew at SS) and
+ring_clk (312.9 ps, 7.6 ps) meet both. The skew row stays open in `signoff/pending`, and `make signoff` exits with the
+report's miss. Release 1.1 met the skew (70.3 ps) but has the faults above.
 
 Open weaknesses of the repairs, found while making them and not yet closed:
 
@@ -146,33 +152,33 @@ to build it (84,962 cells at synthesis), and the figures in the table below are 
 
 ## Targets and measured results
 
-Figures of the routed design are from run `release_6` (release 1.1, every stage from commit c1e43d4, RTL 145416c)
-and its sign-off run, unless the row says otherwise; the Run column names the run and commit of each figure. They are
-release 1.1's, not main's (see Status).
+Figures of the routed design are from run `release_10` (main's layout: RTL c25ab58, stages to commit b15e280) and its
+sign-off run, unless the row says otherwise; the Run column names the run and commit of each figure. Release 1.1's
+figures (run `release_6`, commit c1e43d4) are in its run record and the integration notes.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| 64 KB message drain, first to last put beat | at most 2,048 core cycles | 2,048 (`bench_drain_cycles`); 52 cycles from first read data to first put beat | sign-off `bench`, `release_6`, c1e43d4 |
+| 64 KB message drain, first to last put beat | at most 2,048 core cycles | 2,048 (`bench_drain_cycles`); 52 cycles from first read data to first put beat | sign-off `bench`, `release_10`, b15e280 |
 | Line rate, 24 long messages, 490 ns host latency | 25 GB/s at the put port | 28.2 GB/s at WINDOW 8 (and at 16 and 24 in a local build) | bench `test=workload`, d2f6142 |
 | Doorbell to first read request | at most 8 core cycles | at the pins at most 9.28 ns, against 12.53 ns (8 core cycles plus 4 host cycles for the crossing and the AR port register) | bench, seven runs, d2f6142 |
-| Size | about 50,000 cells, WINDOW 8 to 24 | 84,940 at synthesis with WINDOW 8, the smallest accepted; the planned size is corrected, not met | sign-off `size`, `release_6`, c1e43d4 |
-| Starting utilization | 52% | 51.3% at the floorplan (core less keep-out) | freeze, 10f342d |
-| Setup at SS, 0.63 V, 100 C, 5% OCV | WNS >= 0 | met: +10.61 ps (worst over both modes); an estimate (typical-only macro views, checks not derated) | sign-off `slack`, `release_6`, c1e43d4 |
-| Hold at SS, TT and FF | WNS >= 0 | met in func and shift at SS, TT and FF (worst +6.07 ps, at FF; +12.66 ps at TT); an estimate (typical-only macro views, checks not derated) | sign-off `slack`, `release_6`, c1e43d4 |
-| Skew / insertion per domain, functional mode | 80 ps / 350 ps | met at SS, TT and FF, skew over every sink (registers and macro clock pins): core_clk 70.3 / 61.4 / 64.4 ps skew and 344.7 / 285.5 / 256.4 ps worst insertion; host_clk 74.1 / 64.1 / 59.6 ps and 330.7 / 271.0 / 238.2 ps; ring_clk 10.1 / 6.3 / 5.6 ps and 315.4 / 235.0 / 188.1 ps | `clock_tree_report` (sign-off parasitics), `release_6`, c1e43d4 |
-| Global routing | no overflow, signals on M2 to M7 | 0 overflow (849,624 um); detailed routing, the trunk stage, the ECO's routing and the electrical repair's routing ended with 0 violations (681,024 um) | `release_6`, c1e43d4 |
-| Routing, DRC, LVS, antennas | clean | `routing`, `drc` and `lvs` pass; the kit has no antenna rules | sign-off, `release_6`, c1e43d4 |
-| Clock-domain crossings, structure, equivalence, RTL | every crossing listed and of its scheme | pass | sign-off, `release_6`, c1e43d4 |
-| Port skew, clock-pin slew | registers on port paths within 5% of the period of the mean; 60 ps | met at every corner, in both modes (clock-pin slew 54.7 ps at worst) | sign-off `clocks`, `release_6`, c1e43d4 |
-| Slew, capacitance | Liberty's limits | met (worst slew 299.2 ps at SS against 320) | sign-off `electrical`, `release_6`, c1e43d4 |
-| Hold buffers | under 10% of standard-cell area | met: 9.14% (16,823 buffers, 1,349.8 um2 of 14,770.6 um2); core 1,178.4, host 120.6, ring 9.1 um2; 0.35 / 0.89 / 2.45% are needed by the hold checks at SS / TT / FF, and 6.40% by none | `hold_buffers`, `release_6`, c1e43d4 |
-| SLVT share | at most 32% of cells | 5.48% (5,679 of 103,648) | `vt_share`, `release_6`, c1e43d4 |
-| Static IR drop | within 2% per rail | 0.83% (5.80 mV at 0.70 V, the worse rail); an estimate (typical-only macro views) | sign-off `ir`, `release_6`, c1e43d4 |
-| Power, workload at TT | reported, no limit | 153.8 mW, an estimate (typical-only macro views) | sign-off `power`, `release_6`, c1e43d4 |
-| Gate-level simulation | every run from three random starts and all ones | 24 of 24 runs pass on the synthesized and final netlists | sign-off `gatesim`, `release_6`, c1e43d4 |
-| Scan shift through every chain | every chain | 16 chains of 1,164 to 1,165 (18,633 flops, 2 lockup latches), no failing chain | `scan_shift_sim`, `release_6`, c1e43d4 |
-| Mutants caught | 85% over all modules, 70% in control logic | 27 of 30 (90%); control logic 19 of 20 (95%); the survivors and their reasons are in `tb/mutant_survivors` | sign-off `mutants`, `release_6`, c1e43d4 |
-| Coverage | 90% of lines and branches | 99.1% lines, 97.5% branches | sign-off `coverage`, `release_6`, c1e43d4 |
+| Size | about 50,000 cells, WINDOW 8 to 24 | 85,567 at synthesis with WINDOW 8, the smallest accepted; the planned size is corrected, not met | sign-off `size`, `release_10`, b15e280 |
+| Starting utilization | 52% | 52.02% at the floorplan (core less keep-out) | `utilization`, floorplan database of `release_10` (from release_7's synthesis of c25ab58) |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | WNS >= 0 | met: +11.2 ps (functional mode, SS; worst over both modes); an estimate (typical-only macro views, their delays and checks derated by 10%) | sign-off `slack`, `release_10`, b15e280 |
+| Hold at SS, TT and FF | WNS >= 0 | met in func and shift at SS, TT and FF (worst +8.9 ps, at FF; +16.0 ps at TT); an estimate (typical-only macro views, derated by 10%) | sign-off `slack`, `release_10`, b15e280 |
+| Skew / insertion per domain, functional mode | 80 ps / 350 ps | core_clk skew over every sink (registers and macro clock pins) 81.9 / 67.1 / 65.0 ps at SS / TT / FF, **missed at SS** (67.6 ps over the registers alone), worst insertion 342.6 / 279.4 / 250.6 ps, met; host_clk 78.5 / 74.7 / 72.3 ps and 333.5 / 280.3 / 249.6 ps, met; ring_clk 7.6 / 5.3 / 6.0 ps and 312.9 / 233.7 / 188.7 ps, met | `clock_tree_report` (sign-off parasitics), `release_10`, b15e280 |
+| Global routing | no overflow, signals on M2 to M7 | 0 overflow (871,828 um, `release_8`'s global route, which release_10 keeps); detailed routing, the trunk stage, the ECO, the electrical repair and the touch-up ended with 0 violations (699,401 um) | `release_8`, 9bc85cc; `release_10`, b15e280 |
+| Routing, DRC, LVS, antennas | clean | `routing`, `drc` and `lvs` pass; the kit has no antenna rules | sign-off, `release_10`, b15e280 |
+| Clock-domain crossings, structure, equivalence, RTL | every crossing listed and of its scheme | pass | sign-off, `release_10`, b15e280 |
+| Port skew, clock-pin slew | registers on port paths within 5% of the period of the mean; 60 ps | met at every corner, in both modes (port registers within 47.9 ps of the mean; clock-pin slew 52.2 ps at worst) | sign-off `clocks`, `release_10`, b15e280 |
+| Slew, capacitance | Liberty's limits | met (worst slew 288.0 ps at FF against 320) | sign-off `electrical`, `release_10`, b15e280 |
+| Hold buffers | under 10% of standard-cell area | met: 9.44% (17,265 buffers, 1,407.8 um2 of 14,915.2 um2); core 1,246.7, host 121.0, ring 10.8 um2; 0.24 / 1.05 / 2.53% are needed by the hold checks at SS / TT / FF, and 6.79% by none | `hold_buffers`, `release_10`, b15e280 |
+| SLVT share | at most 32% of cells | 5.88% (6,151 of 104,655) | `vt_share`, `release_10`, b15e280 |
+| Static IR drop | within 2% per rail | 0.83% (5.80 mV at 0.70 V, the worse rail); an estimate (typical-only macro views) | sign-off `ir`, `release_10`, b15e280 |
+| Power, workload at TT | reported, no limit | 153.8 mW, an estimate (typical-only macro views) | sign-off `power`, `release_10`, b15e280 |
+| Gate-level simulation | every run from three random starts and all ones | 24 of 24 runs pass on the synthesized and final netlists | sign-off `gatesim`, `release_10`, b15e280 |
+| Scan shift through every chain | every chain | 16 chains of 1,172 to 1,173 (18,756 flops, 2 lockup latches), no failing chain | `scan_shift_sim`, `release_10`, b15e280 |
+| Mutants caught | 85% over all modules, 70% in control logic | 90%; control logic 95%; the survivors and their reasons are in `tb/mutant_survivors` | sign-off `mutants`, `release_10`, b15e280 |
+| Coverage | 90% of lines and branches | 99.1% lines, 97.4% branches | sign-off `coverage`, `release_10`, b15e280 |
 
 ## Building and testing
 
@@ -203,7 +209,7 @@ floorplan check. Other targets:
 | `make signoff` | the flow to GDS, the whole sign-off run and the project's own scripts |
 
 `build/` may be a link to a folder elsewhere; every result is rebuilt from the committed files. Open misses of the
-project's own scripts would stand in `signoff/pending` with their figures; in release 1.1 there are none.
+project's own scripts stand in `signoff/pending` with their figures: on `release_10`, core_clk's skew at SS.
 
 ## Documents
 
