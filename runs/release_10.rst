@@ -156,6 +156,18 @@ of standard-cell area (9.44%; limit 10%), of which 0.24 / 1.05 / 2.53% are
 needed by a hold check at SS / TT / FF and 6.79% by none
 (``runs/release_10/hold_buffers.txt``).
 
+The release run
+---------------
+
+``signoff run signoff/tailwind_rve.toml --release -j 8 --out
+build/signoff/release`` in the same clone, from 14:14 to 15:06, gave
+**SIGNOFF PASS**: 29 checks passed, ``record`` among them (17 of 17 items,
+the figures of the sign-off run's ``--record``); frozen, antenna, rebuilt,
+levels and faults not applicable (``runs/release_10/release_run.txt``). The
+clock-tree report's skew miss is the project's own and stands beside it, so
+release_10 is not a release by the project's rule that every own check
+passes.
+
 What the next layout needs
 --------------------------
 

@@ -62,7 +62,9 @@ insertion, 342.6 / 279.4 / 250.6 ps at SS / TT / FF, meets 350, and host_clk (33
 ring_clk (312.9 ps, 7.6 ps) meet both. The skew row stays open in `signoff/pending`, and `make signoff` exits with the
 report's miss. The project's other checks pass on release_10 (hold buffers 9.44% of standard-cell area, SLVT 5.88%
 of cells, utilization 52.02%, the four-state reset check, scan shift through all 16 chains), and so do `make views`,
-`make views-selftest` and `make exception-counts` on it (run record release_10). Every stage input of release_10 has
+`make views-selftest` and `make exception-counts` on it, and the release run (`signoff run --release`, its own
+output folder) gave SIGNOFF PASS as well, its record check comparing the 17 figures of `runs/signoff.csv` (run record
+release_10). Every stage input of release_10 has
 the content of main's files but for one comment of the electrical stage's script, so `make signoff` in a fresh clone
 rebuilds it from synthesis. Release 1.1 met the skew (70.3 ps) but has the faults above.
 
