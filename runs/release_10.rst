@@ -181,3 +181,8 @@ What the next layout needs
   stage), so that the ECO repairs hold on extracted clock nets.
 - The touch-up routes every net again (76.5 minutes at 12 threads, 44.9 GB),
   since an incremental route stopped at pins without access points.
+- The touch-up repeats the electrical stage's net signatures, cell locking,
+  incremental global route and full detailed route (about 60 lines, shown by
+  the ``duplicates`` tool), and the ECO's and trunk stage's shorter forms of
+  them; one shared file for these steps is left for a change that a run can
+  check, since release_10 ran the two copies as they stand.
