@@ -1069,8 +1069,10 @@ the last, in which ``net_tx_ready`` is high and ``net_tx_valid`` is low.
 A few limits matter for short puts and bursts of completions. Every receive put
 holds an entry of the 32-entry receive chunk table from its first beat until
 its acknowledgment leaves, so shorter puts are taken at no more than 32 per
-write round trip. A put with an odd number of beats may also cost one cycle of
-``net_rx_ready``, before the first or the second beat of the next put. The engine sends at most two receive
+write round trip. A put with an odd number of beats may also cost two cycles of
+``net_rx_ready``: one before the first or the second beat of the next put, and
+one when its lines are read out for its writes, which can fall inside a later
+put. The engine sends at most two receive
 acknowledgments in any three cycles. Transmit and receive completions each
 reach the completion port at most once every two cycles, and ``cq_valid`` can
 be high in every cycle only while both kinds are waiting.

@@ -286,9 +286,10 @@ On the receive side a put's staging chunk is the entry that it takes in the
 allocate at the first beat, look up the message, fill, issue the writes,
 collect the responses, acknowledge and free. Lines are written to staging
 while the look-up is outstanding, so the look-up latency never holds the
-stream. Every put starts in bank 0, and a put with an odd number of beats may
-therefore cost one cycle of ``net_rx_ready``, before the first or the second
-beat of the next put. A flag per
+stream. Every put starts in bank 0, and so does the read of every chunk for
+its writes, so a put with an odd number of beats may cost two cycles of
+``net_rx_ready``: one before the first or the second beat of the next put, and
+one when its lines are read out, which can fall inside a later put. A flag per
 message (256 flops) records a failed chunk, and the receive completion has
 status 1 when any chunk of the message failed, not only the last.
 Acknowledgments leave at most two in every three cycles, through a stage
