@@ -223,6 +223,7 @@ proc macro_clock_vt {clock_name skew_ps setup_target hold_floor} {
 macro_clock_vt core_clk 66 $setup_target $hold_floor
 report_state macro_clock_vt
 
+
 # Clock-pin slew at TT
 #
 # A slower flavour raises the slew at a tree cell's loads, and sign-off holds
@@ -505,6 +506,281 @@ proc try_slow_register {inst_name} {
   return 1
 }
 set hold_target 10
+
+# The buffer above the early macro clock buffers
+#
+# On release_10's database the macro step above left the write FIFO register
+# files of slices 0 and 2 at 260.9 and 260.7 ps at SS against the latest
+# sink's 342.6 ps (81.9 ps of skew in the clock-tree report against 80):
+# their own buffers' next flavour (L to R) adds 15.7 ps and takes their macro
+# hold from 15.3 to 7.9 ps. Both buffers hang on one tree buffer with 14
+# other macro clock buffers and leaf buffers, whose sinks all arrive at
+# 311.3 ps or earlier; a probe on that database gave that buffer's next
+# flavour (SL to L) 7.8 ps more at both pins and 74.2 ps of skew over every
+# sink, with hold at three data pins of write FIFO slice 1 falling under
+# 10 ps (10.6 to 8.1 ps at worst), each launched by a register straight
+# through an inverter already in the slowest flavour.
+#
+# macro_clock_parent_vt CLOCK SKEW_PS HOLD_FLOOR: for each macro clock pin
+# of the clock that arrives more than SKEW_PS before the clock's latest sink
+# at the slow corner, the tree buffer that drives the pin's own buffer takes
+# the next slower flavour, one step at a time. After a step, each data input
+# pin of the registers and macros under that buffer with hold slack under
+# HOLD_FLOOR gets the hold pass's repair below on its worst hold path (the
+# path's cells and its launching register one flavour slower, each kept on
+# that pass's terms), for up to three rounds. The step and its repairs are
+# kept only where every sink under the buffer stays 1 ps or more below the
+# latest sink, no input of the buffer or of its loads goes over 288 ps of
+# slew that it was under, no clock pin under it goes over 57 ps at TT that
+# it was under (see the clock-pin slew step above), the worst setup slack at
+# the output pins of the registers and macros under it stays at the setup
+# target or above (or does not fall), and the worst hold slack at their data
+# input pins stays at HOLD_FLOOR or above (or does not fall where it stood
+# below), at any corner and in either mode; otherwise all of them are undone.
+# It runs after the setup pass and before the hold pass, which repairs what
+# is left over the whole design. Returns the number of steps kept.
+
+# The register and macro clock pins below a clock cell
+proc clock_sinks_below {cell} {
+  set pins {}
+  foreach out [get_pins -of_objects $cell -filter "direction == output"] {
+    set net [get_nets -quiet -of_objects $out]
+    if {[llength $net] != 1} {
+      continue
+    }
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set load_cell [get_cells -of_objects $load]
+      set master [[sta::sta_to_db_inst $load_cell] getMaster]
+      if {![$master isBlock] && [regexp {^(ICG|BUF|INV|CKINV|HB)} [$master getName]]} {
+        lappend pins {*}[clock_sinks_below $load_cell]
+      } elseif {[$master isBlock] || [get_property $load is_clock]} {
+        lappend pins $load
+      }
+    }
+  }
+  return $pins
+}
+
+# The data input pins and the output pins of the cells of a list of clock pins
+proc sink_data_pins {clock_pins} {
+  set inputs {}
+  set outputs {}
+  foreach clock_pin $clock_pins {
+    set cell [get_cells -of_objects $clock_pin]
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {![get_property $pin is_clock]} {
+        lappend inputs $pin
+      }
+    }
+    lappend outputs {*}[get_pins -of_objects $cell -filter "direction == output"]
+  }
+  return [list $inputs $outputs]
+}
+
+# The worst slew at a cell's inputs and at its loads, at any corner
+proc load_input_slew {cell} {
+  set worst [clock_vt_input_slew $cell]
+  foreach out [get_pins -of_objects $cell -filter "direction == output"] {
+    foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $out] -filter "direction == input"] {
+      set slew [get_property $load slew_max]
+      if {[string is double -strict $slew]} {
+        set worst [expr {max($worst, $slew)}]
+      }
+    }
+  }
+  return $worst
+}
+
+# The worst slew at TT over a list of clock pins
+proc clock_pins_typ_slew {pins} {
+  set scenes [sta::find_scenes typ]
+  set worst 0.0
+  foreach pin $pins {
+    foreach vertex [$pin vertices] {
+      foreach rf {rise fall} {
+        set text [$vertex slew_scenes_string $rf $scenes max 0 3]
+        if {![string is double -strict $text]} {
+          error "macro_clock_parent_vt: slew of [get_full_name $pin] reads '$text'"
+        }
+        set worst [expr {max($worst, $text)}]
+      }
+    }
+  }
+  return $worst
+}
+
+# The hold pass's repair on the worst hold path to each pin under the floor;
+# returns the kept swaps as {cell master} pairs
+proc repair_hold_at {pins hold_floor} {
+  set names [dict create]
+  foreach pin $pins {
+    dict set names [get_full_name $pin] 1
+  }
+  set undo {}
+  for {set round 1} {$round <= 3} {incr round} {
+    set chosen [dict create]
+    set launchers [dict create]
+    # the design's hold paths under the floor, as the hold pass finds them
+    # (a search filtered to one pin left the design's worst setup slack at
+    # -4289.6 ps until the next unfiltered search, in a trial of this step)
+    foreach path [find_timing_paths -path_delay min -slack_max $hold_floor \
+                    -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack] {
+      if {![dict exists $names [get_full_name [get_property $path endpoint]]]} {
+        continue
+      }
+      set start_cells [get_cells -quiet -of_objects [get_property $path startpoint]]
+      if {[llength $start_cells] == 1} {
+        dict set launchers [get_full_name $start_cells] 1
+      }
+      foreach point [get_property $path points] {
+        set point_pin [get_property $point pin]
+        set cells [get_cells -quiet -of_objects $point_pin]
+        if {[llength $cells] == 1 && [get_property $point_pin direction] eq "output"} {
+          set inst_name [get_full_name $cells]
+          if {[swappable_cell $inst_name]} {
+            dict set chosen $inst_name 1
+          }
+        }
+      }
+    }
+    set done 0
+    foreach inst_name [dict keys $chosen] {
+      set master [get_property [get_cells $inst_name] ref_name]
+      if {[try_slow $inst_name]} {
+        lappend undo [list $inst_name $master]
+        incr done
+      }
+    }
+    foreach inst_name [dict keys $launchers] {
+      set master [get_property [get_cells $inst_name] ref_name]
+      if {[try_slow_register $inst_name]} {
+        lappend undo [list $inst_name $master]
+        incr done
+      }
+    }
+    if {!$done} {
+      break
+    }
+  }
+  return $undo
+}
+
+proc macro_clock_parent_vt {clock_name skew_ps hold_floor {slew_limit_ps 288} {clock_slew_ps 57}} {
+  global setup_target
+  set block [ord::get_db_block]
+  set sinks {}
+  set macro_pins {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {![$master isBlock] && [regexp {^(ICG|BUF|INV|CKINV|HB)} [$master getName]]} {
+        continue
+      }
+      set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+      if {[llength $pin] != 1 || ![get_property $pin is_clock] ||
+          $clock_name ni [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+        continue
+      }
+      lappend sinks $pin
+      if {[$master isBlock]} {
+        lappend macro_pins $pin
+      }
+    }
+  }
+  lassign [clock_vt_range $sinks] early late
+  utl::info FLW 124 [format "macro_clock_parent_vt: %s has %d sinks, %d macro clock pins, arrivals %.1f to %.1f ps at the slow corner" \
+    $clock_name [llength $sinks] [llength $macro_pins] $early $late]
+  set kept 0
+  set tried [dict create]
+  foreach clock_pin $macro_pins {
+    if {[get_property $clock_pin arrival_max_rise] >= $late - $skew_ps} {
+      continue
+    }
+    # the pin's own buffer and the tree buffer above it
+    set own [get_pins -quiet -of_objects [get_nets -quiet -of_objects $clock_pin] -filter "direction == output"]
+    if {[llength $own] != 1} {
+      continue
+    }
+    set own_in [get_pins -quiet -of_objects [get_cells -of_objects $own] -filter "direction == input"]
+    if {[llength $own_in] != 1} {
+      continue
+    }
+    set parent_out [get_pins -quiet -of_objects [get_nets -quiet -of_objects $own_in] -filter "direction == output"]
+    if {[llength $parent_out] != 1} {
+      continue
+    }
+    set parent [get_cells -of_objects $parent_out]
+    set parent_name [get_full_name $parent]
+    if {[dict exists $tried $parent_name] || ![regexp {^BUF} [get_property $parent ref_name]]} {
+      continue
+    }
+    dict set tried $parent_name 1
+    set below [clock_sinks_below $parent]
+    lassign [sink_data_pins $below] inputs outputs
+    while {1} {
+      lassign [clock_vt_range $below] below_early below_late
+      if {$below_early >= $late - $skew_ps} {
+        break
+      }
+      set master [get_property $parent ref_name]
+      set twin [clock_vt_flavour $master slower]
+      if {$twin eq ""} {
+        break
+      }
+      set hold_before [macro_clock_vt_worst $inputs slack_min]
+      set setup_before [macro_clock_vt_worst $outputs slack_max]
+      set slew_before [load_input_slew $parent]
+      set clock_slew_before [clock_pins_typ_slew $below]
+      replace_cell $parent [lindex [get_lib_cells */$twin] 0]
+      lassign [clock_vt_range $below] new_early new_late
+      set slew_after [load_input_slew $parent]
+      set clock_slew_after [clock_pins_typ_slew $below]
+      set undo {}
+      if {$new_late <= $late - 1.0} {
+        set undo [repair_hold_at $inputs $hold_floor]
+      }
+      set hold_after [macro_clock_vt_worst $inputs slack_min]
+      set setup_after [macro_clock_vt_worst $outputs slack_max]
+      if {$new_late > $late - 1.0 ||
+          ($slew_after > $slew_limit_ps && $slew_after > $slew_before) ||
+          ($clock_slew_after > $clock_slew_ps && $clock_slew_after > $clock_slew_before) ||
+          ($setup_after < $setup_target && $setup_after < $setup_before) ||
+          ($hold_after < $hold_floor && $hold_after < $hold_before)} {
+        foreach swap [lreverse $undo] {
+          lassign $swap inst_name inst_master
+          replace_cell [get_cells $inst_name] [lindex [get_lib_cells */$inst_master] 0]
+        }
+        replace_cell $parent [lindex [get_lib_cells */$master] 0]
+        utl::info FLW 127 [format "macro_clock_parent_vt: %s kept at %s: at %s sinks below at %.1f to %.1f ps, hold %.2f to %.2f ps after %d repairs, setup %.2f to %.2f ps, slew %.1f to %.1f ps, clock-pin slew at TT %.1f to %.1f ps" \
+          $parent_name $master $twin $new_early $new_late $hold_before $hold_after [llength $undo] $setup_before $setup_after $slew_before $slew_after $clock_slew_before $clock_slew_after]
+        break
+      }
+      incr kept
+      utl::info FLW 125 [format "macro_clock_parent_vt: %s now %s, %d sinks below at %.1f to %.1f ps (were %.1f to %.1f ps), hold %.2f to %.2f ps after %d repairs, setup %.2f to %.2f ps, clock-pin slew at TT %.1f to %.1f ps" \
+        $parent_name $twin [llength $below] $new_early $new_late $below_early $below_late $hold_before $hold_after [llength $undo] $setup_before $setup_after $clock_slew_before $clock_slew_after]
+      foreach swap $undo {
+        lassign $swap inst_name inst_master
+        utl::info FLW 126 "macro_clock_parent_vt: $inst_name from $inst_master to [get_property [get_cells $inst_name] ref_name] for hold"
+      }
+    }
+  }
+  lassign [clock_vt_range $sinks] early late
+  utl::info FLW 128 [format "macro_clock_parent_vt: %d flavour steps kept, arrivals %.1f to %.1f ps at the slow corner (%.1f ps of skew)" \
+    $kept $early $late [expr {$late - $early}]]
+  return $kept
+}
+
+macro_clock_parent_vt core_clk 66 $hold_floor
+report_worst_slack -max
+report_worst_slack -min
+
 set slowed 0
 for {set round 1} {$round <= 10} {incr round} {
   set paths [find_timing_paths -path_delay min -slack_max $hold_target \
