@@ -11,9 +11,10 @@
 # check through the cell at or above its floor, and writes the database with
 # the same routes.
 #
-# Not swapped by the setup, hold and slew passes: registers, clock-gate cells
-# and every cell on a clock net (the tree's cells are set first, by the
-# balancing below), and the hold buffers, except for
+# Not swapped by the setup, hold and slew passes: clock-gate cells and every
+# cell on a clock net (the tree's cells are set by the balancing and the
+# macro clock steps below), registers, except that the hold pass slows the
+# register that launches a hold path, and the hold buffers, except for
 # slew: a hold buffer whose net is over the slew share takes a faster flavour
 # of its HB cell where hold through it stays at the floor (in eco_trial_2
 # hold buffers sized down for hold alone drove 19 pins over the limit).
@@ -620,9 +621,8 @@ proc repair_hold_at {pins hold_floor} {
   for {set round 1} {$round <= 3} {incr round} {
     set chosen [dict create]
     set launchers [dict create]
-    # the design's hold paths under the floor, as the hold pass finds them
-    # (a search filtered to one pin left the design's worst setup slack at
-    # -4289.6 ps until the next unfiltered search, in a trial of this step)
+    # the design's hold paths under the floor, found as the hold pass finds
+    # them, that end at one of the pins
     foreach path [find_timing_paths -path_delay min -slack_max $hold_floor \
                     -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack] {
       if {![dict exists $names [get_full_name [get_property $path endpoint]]]} {
