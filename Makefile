@@ -54,7 +54,7 @@ signoff: final
 
 # the README's floorplan picture, from the final database without fill
 layout-picture: final
-	openroad -python -exit scripts/layout_floorplan.py $(ECO_RESULTS)/6_final.odb doc/layout_release_10.png
+	openroad -python -exit scripts/layout_floorplan.py $(ECO_RESULTS)/6_final.odb doc/layout_release_11.png
 
 # the placed design and the flow's settings against the floorplan plan
 check-floorplan: place

@@ -1183,7 +1183,17 @@ that clock one macro pin alone are left at SL by the ECO's balancing; the
 threshold-voltage step after routing slows each of them one flavour at a
 time while its pin lies more than 66 ps before the latest core_clk sink at
 SS, keeping a step only where the macro's hold stays at its floor and the
-setup of paths from the macro at its target.
+setup of paths from the macro at its target. Where a pin is still that early,
+the tree buffer above its buffer takes the slower flavours in turn, and the
+hold paths under that buffer that fall under the floor are repaired with
+slower path cells and launching registers; the step stands only where every
+sink under it stays below the latest and setup and hold under it keep their
+margins. In run release_11 this gave the buffer above the six write FIFO clock
+buffers, four other macro clock buffers and six leaf buffers two steps (SL to
+R), which moved its 130 sinks, the two earliest
+write FIFO clock pins among them, from 260.7 ps at the earliest to 281.4 ps
+at SS on the step's extraction, and core_clk's skew over every sink from
+81.9 to 67.6 ps on the sign-off parasitics.
 
 Before the ECO, a stage of its own (``make trunk``) widens the core_clk
 tree's trunk, where ``CLOCK_TRUNK_MIN_PS`` is set (8 ps by default; empty

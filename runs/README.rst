@@ -280,3 +280,13 @@ stage did not produce that figure.
      - 0 (every routing); ``drc`` pass
      - 85,567 (sign-off's count of the synthesized netlist)
      - 14,915.2 (sign-off's record)
+   * - `release_11 <release_11.rst>`_ (release_10's build folder, new clone at d9945c8 and 3af9f78 with the electrical stage's script at its text before 84e8ae1: make final NUM_CORES=8 from the threshold-voltage step after three trials of the step, finish stopped once for a comment change; make signoff SIGNOFF_FLAGS=--record NUM_CORES=8 SIGNOFF_CORES=12; SIGNOFF PASS; release run SIGNOFF PASS; release 1.2)
+     - c25ab58
+     - GDS, whole sign-off run and release run (SIGNOFF PASS; core_clk skew 67.6 ps at SS by the clock-tree report; every own check passes)
+     - +11.5 (sign-off)
+     - 0
+     - +8.9 (FF, sign-off)
+     - 0
+     - 0 (release_10's routing); ``drc`` pass
+     - 85,567 (sign-off's count of the synthesized netlist)
+     - 14,915.2 (sign-off's record)

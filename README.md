@@ -7,10 +7,10 @@ fetches transmit messages in 512-byte chunks through 16 KB of staging and sends 
 lands incoming puts in posted host buffers. Configuration arrives over a 32-bit register ring at 200 MHz. The block
 is `tailwind_rve`, one flat hard block on ASAP7 with 22 SRAM macros, built with OpenROAD-flow-scripts.
 
-![Floorplan of run release_10](doc/layout_release_10.png)
+![Floorplan of run release_11](doc/layout_release_11.png)
 
-The picture is main's routed design (run `release_10`, stages to commit b15e280, RTL c25ab58), drawn without fill from
-its final database by `make layout-picture` (`scripts/layout_floorplan.py`; release 1.1's, run `release_6`, is
+The picture is release 1.2's routed design (run `release_11`, stages to commit 3af9f78, RTL c25ab58), drawn without
+fill from its final database by `make layout-picture` (`scripts/layout_floorplan.py`; release 1.1's, run `release_6`, is
 `doc/layout_release_6.png`): the twelve FIFO register files in a row
 under the AXI pins, the TX and RX staging banks, the message table and chunk-state macro at the west, the keep-out in
 the north-east corner, the pins of each interface on their edge, and the routed core_clk tree from the west pin, its
@@ -42,32 +42,6 @@ and register-file views in both modes, not only on their delays, and the abstrac
 the block (an L-shaped outline on the OVERLAP layer, no obstruction in the square; see the integration notes, Floorplan
 and power).
 
-Main's layout is run `release_10` (run record release_10): release_9's database (synthesis to the electrical repair,
-commits 714b2d6 to 5fbd4b8, RTL c25ab58) taken on through a new slew touch-up stage, the threshold-voltage step, finish
-and GDS at commit b15e280, in release_9's build folder (`make final NUM_CORES=8`, then `make signoff
-SIGNOFF_FLAGS=--record NUM_CORES=8 SIGNOFF_CORES=12`). Release_9's sign-off had failed on 26 pins at 336.2 ps of slew
-(the far loads of a 69-load net whose wire, not its driver, made the slew) and on two register clock pins at 65.8 ps
-at TT; the touch-up gave that net three buffers, two other nets two each, two weak drivers larger cells and the leaf
-of the two registers a twin buffer, and routed every net again. **The sign-off run of release_10 gave SIGNOFF PASS**
-(28 checks passed; frozen, antenna, rebuilt, levels, faults and record not applicable): setup +11.2 ps (functional
-mode, SS) and hold +8.9 ps (FF, both modes), both estimates as they rest on the typical-only macro views with their
-delays and checks derated by 10%; clock-pin slew 52.2 ps at worst; DRC, LVS, IR drop (0.83%), power (153.8 mW, an
-estimate), gate-level simulation and every function check. `runs/signoff.csv` holds its recorded figures.
-
-The project's clock-tree report on that run's parasitics misses one target: core_clk's skew over every sink is 81.9 ps
-at SS against 80 (67.1 at TT, 65.0 at FF; 67.6 ps over the registers alone at SS), bound by the write FIFO register
-files' clock pins (earliest sink 260.7 ps at SS against the latest register at 342.6 ps), whose buffers the
-threshold-voltage step could not slow further without their hold falling under its 10 ps floor. Core_clk's worst
-insertion, 342.6 / 279.4 / 250.6 ps at SS / TT / FF, meets 350, and host_clk (333.5 ps, 78.5 ps of skew at SS) and
-ring_clk (312.9 ps, 7.6 ps) meet both. The skew row stays open in `signoff/pending`, and `make signoff` exits with the
-report's miss. The project's other checks pass on release_10 (hold buffers 9.44% of standard-cell area, SLVT 5.88%
-of cells, utilization 52.02%, the four-state reset check, scan shift through all 16 chains), and so do `make views`,
-`make views-selftest` and `make exception-counts` on it, and the release run (`signoff run --release`, its own
-output folder) gave SIGNOFF PASS as well, its record check comparing the 17 figures of `runs/signoff.csv` (run record
-release_10). Every stage input of release_10 has
-the content of main's files but for one comment of the electrical stage's script, so `make signoff` in a fresh clone
-rebuilds it from synthesis. Release 1.1 met the skew (70.3 ps) but has the faults above.
-
 Open weaknesses of the repairs, found while making them and not yet closed:
 
 - The core tells a ring request pending at a core reset from one sent after it by a fixed window of 9 core cycles,
@@ -83,6 +57,58 @@ Open weaknesses of the repairs, found while making them and not yet closed:
   cycle of its offset list, and the pass with ready words passes there too.
 - `crossing_read` holds the new chunk's read back by 1.6 us when old read data is still owed at link-up, so that its
   data check can fail; that happens only once its own link-up check has already failed.
+
+### Release 1.2
+
+Release 1.2 is run `release_11` (run record release_11) of main's RTL (c25ab58), with stages to commit 3af9f78. It
+is release_10's database (synthesis to the slew touch-up, run at commits 714b2d6 to b15e280, whose files for those
+stages have the content of 3af9f78's but for one comment of the electrical stage's script), taken on through the
+threshold-voltage step of 3af9f78, finish and GDS in release_10's build folder (`make final NUM_CORES=8`, then `make
+signoff SIGNOFF_FLAGS=--record NUM_CORES=8 SIGNOFF_CORES=12`). Release_10 had missed core_clk's skew at SS in the
+clock-tree report (81.9 ps against 80), bound by two write FIFO register files' clock pins that their own buffers
+could not make later without macro hold under the step's 10 ps floor; the step now gives the tree buffer above them
+the slower flavours as well, with the hold paths under it repaired by the hold pass's own swaps (78 registers and 35
+buffers one flavour slower), and keeps that only where sinks, slews, setup and hold under the buffer hold their terms.
+On that build:
+
+- the sign-off command gave **SIGNOFF PASS** (28 checks passed; not applicable: frozen, antenna, rebuilt, levels,
+  faults, record; `runs/release_11/signoff_lines.txt`), and the release run, `signoff run signoff/tailwind_rve.toml
+  --release` into its own output folder, gave **SIGNOFF PASS** with 29, its record check comparing the figures of
+  `runs/signoff.csv`, which that sign-off run's `--record` wrote (`runs/release_11/release_run.txt`);
+- every one of the project's own scripts passed and `make signoff` ended without an error: core_clk's skew over every
+  sink is 67.6 / 58.3 / 60.9 ps at SS / TT / FF against 80, and its worst insertion 342.6 / 279.4 / 250.6 ps against
+  350 (`runs/release_11/clock_tree.txt`); hold buffers 9.44% of standard-cell area, SLVT 5.88% of cells, utilization
+  52.02%, the four-state reset check and scan shift through all 16 chains;
+- `make views` built every hand-off view and each read back, `make views-selftest` saw the read-backs fail on all
+  three broken views, and `make exception-counts` passed (`runs/release_11/views_readback.txt`,
+  `views_selftest.txt`, `exception_counts.txt`).
+
+Setup +11.5 ps (functional mode, SS) and hold +8.9 ps (FF, both modes), both estimates as they rest on the
+typical-only macro views with their delays and checks derated by 10%; clock-pin slew 52.2 ps at worst; DRC, LVS, IR
+drop (0.83%), power (153.8 mW, an estimate), gate-level simulation and every function check pass. Nothing is open in
+`signoff/pending`. The commit that records the release carries the tag `v1.2` where tags were fetched. A fresh clone
+of that commit rebuilds release 1.2 from synthesis with the command below; that whole rebuild was not run for this
+release, whose stages before the threshold-voltage step are release_10's as said above.
+
+    make signoff SIGNOFF_FLAGS=--record NUM_CORES=8 SIGNOFF_CORES=12
+
+Detailed routing, the trunk stage, the ECO, the electrical repair and the touch-up peak at about 39 to 45 GB on 12
+threads, so the machine needs about 48 GB and these stages run alone. Release_10, the layout before it, passed the
+sign-off command too but missed the skew; release 1.1 met the skew (70.3 ps) but has the faults above.
+
+Open beyond the targets, in the flow that built release 1.2 (run records release_10 and release_11): 6.69% of the
+standard-cell area is hold buffers that no corner's hold check needs (12,369 buffers,
+`runs/release_11/hold_buffers.txt`), within the 10% limit for all hold buffers; the ECO's leaf split runs after the
+ECO's extraction, where it belongs before it (in the trunk stage), so that the ECO repairs hold on extracted clock
+nets; the slew touch-up routes every net again (76.5 minutes at 12 threads, 44.9 GB in release_10), since an
+incremental route stopped at scan-enable pins without access points; the touch-up repeats about 60 lines of the
+electrical stage (net signatures, cell locking, global and detailed routing; the `duplicates` tool lists them), left
+unshared until a run can check a shared form; and in release_11 the threshold-voltage step's report read the
+design's worst setup slack as -4289.64 ps right after its new step, between readings of +4.70 ps before the setup
+pass and +11.43 ps after the hold pass, for a cause not found (the sign-off run times the result on its own). The
+sign-off report also records `clock_skew_ns` as 84.5 ps (as in release_10), a figure that none of the command's checks
+judges and that the project's clock-tree report does not reproduce over the registers (67.6 ps at SS); the
+difference is not explained.
 
 ### Release 1.1
 
@@ -104,7 +130,7 @@ same clone and redid the ECO, which the first had not finished, and every later 
 Setup +10.61 ps and hold +6.07 ps over both modes and all corners; port skew, clock-pin slew, slew and capacitance,
 IR drop, DRC and LVS pass. The timing, IR-drop and power figures of release 1.1 are estimates, because they rest on
 the typical-only SRAM and register-file views, and release 1.1 derated those views' delays but not their setup and
-hold checks. `runs/signoff.csv` holds this run's figures. Main no longer builds this design, because its RTL and
+hold checks. `runs/signoff.csv` at commit 86d595d holds this run's figures. Main no longer builds this design, because its RTL and
 constraints changed after it. To build release 1.1 exactly:
 
     git checkout c1e43d4
@@ -158,33 +184,33 @@ to build it (84,962 cells at synthesis), and the figures in the table below are 
 
 ## Targets and measured results
 
-Figures of the routed design are from run `release_10` (main's layout: RTL c25ab58, stages to commit b15e280) and its
+Figures of the routed design are from run `release_11` (release 1.2: RTL c25ab58, stages to commit 3af9f78) and its
 sign-off run, unless the row says otherwise; the Run column names the run and commit of each figure. Release 1.1's
-figures (run `release_6`, commit c1e43d4) are in its run record and the integration notes.
+figures (run `release_6`, commit c1e43d4) are in its run record.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| 64 KB message drain, first to last put beat | at most 2,048 core cycles | 2,048 (`bench_drain_cycles`); 52 cycles from first read data to first put beat | sign-off `bench`, `release_10`, b15e280 |
+| 64 KB message drain, first to last put beat | at most 2,048 core cycles | 2,048 (`bench_drain_cycles`); 52 cycles from first read data to first put beat | sign-off `bench`, `release_11`, 3af9f78 |
 | Line rate, 24 long messages, 490 ns host latency | 25 GB/s at the put port | 28.2 GB/s at WINDOW 8 (and at 16 and 24 in a local build) | bench `test=workload`, d2f6142 |
 | Doorbell to first read request | at most 8 core cycles | at the pins at most 9.28 ns, against 12.53 ns (8 core cycles plus 4 host cycles for the crossing and the AR port register) | bench, seven runs, d2f6142 |
-| Size | about 50,000 cells, WINDOW 8 to 24 | 85,567 at synthesis with WINDOW 8, the smallest accepted; the planned size is corrected, not met | sign-off `size`, `release_10`, b15e280 |
-| Starting utilization | 52% | 52.02% at the floorplan (core less keep-out) | `utilization`, floorplan database of `release_10` (from release_7's synthesis of c25ab58) |
-| Setup at SS, 0.63 V, 100 C, 5% OCV | WNS >= 0 | met: +11.2 ps (functional mode, SS; worst over both modes); an estimate (typical-only macro views, their delays and checks derated by 10%) | sign-off `slack`, `release_10`, b15e280 |
-| Hold at SS, TT and FF | WNS >= 0 | met in func and shift at SS, TT and FF (worst +8.9 ps, at FF; +16.0 ps at TT); an estimate (typical-only macro views, derated by 10%) | sign-off `slack`, `release_10`, b15e280 |
-| Skew / insertion per domain, functional mode | 80 ps / 350 ps | core_clk skew over every sink (registers and macro clock pins) 81.9 / 67.1 / 65.0 ps at SS / TT / FF, **missed at SS** (67.6 ps over the registers alone), worst insertion 342.6 / 279.4 / 250.6 ps, met; host_clk 78.5 / 74.7 / 72.3 ps and 333.5 / 280.3 / 249.6 ps, met; ring_clk 7.6 / 5.3 / 6.0 ps and 312.9 / 233.7 / 188.7 ps, met | `clock_tree_report` (sign-off parasitics), `release_10`, b15e280 |
-| Global routing | no overflow, signals on M2 to M7 | 0 overflow (871,828 um, `release_8`'s global route, which release_10 keeps); detailed routing, the trunk stage, the ECO, the electrical repair and the touch-up ended with 0 violations (699,401 um) | `release_8`, 9bc85cc; `release_10`, b15e280 |
-| Routing, DRC, LVS, antennas | clean | `routing`, `drc` and `lvs` pass; the kit has no antenna rules | sign-off, `release_10`, b15e280 |
-| Clock-domain crossings, structure, equivalence, RTL | every crossing listed and of its scheme | pass | sign-off, `release_10`, b15e280 |
-| Port skew, clock-pin slew | registers on port paths within 5% of the period of the mean; 60 ps | met at every corner, in both modes (port registers within 47.9 ps of the mean; clock-pin slew 52.2 ps at worst) | sign-off `clocks`, `release_10`, b15e280 |
-| Slew, capacitance | Liberty's limits | met (worst slew 288.0 ps at FF against 320) | sign-off `electrical`, `release_10`, b15e280 |
-| Hold buffers | under 10% of standard-cell area | met: 9.44% (17,265 buffers, 1,407.8 um2 of 14,915.2 um2); core 1,246.7, host 121.0, ring 10.8 um2; 0.24 / 1.05 / 2.53% are needed by the hold checks at SS / TT / FF, and 6.79% by none | `hold_buffers`, `release_10`, b15e280 |
-| SLVT share | at most 32% of cells | 5.88% (6,151 of 104,655) | `vt_share`, `release_10`, b15e280 |
-| Static IR drop | within 2% per rail | 0.83% (5.80 mV at 0.70 V, the worse rail); an estimate (typical-only macro views) | sign-off `ir`, `release_10`, b15e280 |
-| Power, workload at TT | reported, no limit | 153.8 mW, an estimate (typical-only macro views) | sign-off `power`, `release_10`, b15e280 |
-| Gate-level simulation | every run from three random starts and all ones | 24 of 24 runs pass on the synthesized and final netlists | sign-off `gatesim`, `release_10`, b15e280 |
-| Scan shift through every chain | every chain | 16 chains of 1,172 to 1,173 (18,756 flops, 2 lockup latches), no failing chain | `scan_shift_sim`, `release_10`, b15e280 |
-| Mutants caught | 85% over all modules, 70% in control logic | 90%; control logic 95%; the survivors and their reasons are in `tb/mutant_survivors` | sign-off `mutants`, `release_10`, b15e280 |
-| Coverage | 90% of lines and branches | 99.1% lines, 97.4% branches | sign-off `coverage`, `release_10`, b15e280 |
+| Size | about 50,000 cells, WINDOW 8 to 24 | 85,567 at synthesis with WINDOW 8, the smallest accepted; the planned size is corrected, not met | sign-off `size`, `release_11`, 3af9f78 |
+| Starting utilization | 52% | 52.02% at the floorplan (core less keep-out) | `utilization`, floorplan database of `release_11` (from release_7's synthesis of c25ab58) |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | WNS >= 0 | met: +11.5 ps (functional mode, SS; worst over both modes); an estimate (typical-only macro views, their delays and checks derated by 10%) | sign-off `slack`, `release_11`, 3af9f78 |
+| Hold at SS, TT and FF | WNS >= 0 | met in func and shift at SS, TT and FF (worst +8.9 ps, at FF; +16.0 ps at TT); an estimate (typical-only macro views, derated by 10%) | sign-off `slack`, `release_11`, 3af9f78 |
+| Skew / insertion per domain, functional mode | 80 ps / 350 ps | core_clk skew over every sink (registers and macro clock pins) 67.6 / 58.3 / 60.9 ps at SS / TT / FF, worst insertion 342.6 / 279.4 / 250.6 ps, met; host_clk 78.5 / 74.7 / 72.3 ps and 333.5 / 280.3 / 249.6 ps, met; ring_clk 7.6 / 5.3 / 6.0 ps and 312.9 / 233.7 / 188.7 ps, met | `clock_tree_report` (sign-off parasitics), `release_11`, 3af9f78 |
+| Global routing | no overflow, signals on M2 to M7 | 0 overflow (871,828 um, `release_8`'s global route, which release_10 and release_11 keep); detailed routing, the trunk stage, the ECO, the electrical repair and the touch-up (release_10's) ended with 0 violations (699,401 um) | `release_8`, 9bc85cc; `release_10`, b15e280 |
+| Routing, DRC, LVS, antennas | clean | `routing`, `drc` and `lvs` pass; the kit has no antenna rules | sign-off, `release_11`, 3af9f78 |
+| Clock-domain crossings, structure, equivalence, RTL | every crossing listed and of its scheme | pass | sign-off, `release_11`, 3af9f78 |
+| Port skew, clock-pin slew | registers on port paths within 5% of the period of the mean; 60 ps | met at every corner, in both modes (port registers within 40.0 ps of the mean in the functional mode and 48.0 ps in shift mode; clock-pin slew 52.2 ps at worst) | sign-off `clocks`, `release_11`, 3af9f78 |
+| Slew, capacitance | Liberty's limits | met (worst slew 288.0 ps at FF against 320) | sign-off `electrical`, `release_11`, 3af9f78 |
+| Hold buffers | under 10% of standard-cell area | met: 9.44% (17,265 buffers, 1,407.8 um2 of 14,915.2 um2); core 1,246.7, host 121.0, ring 10.8 um2; 0.23 / 0.92 / 2.74% are needed by the hold checks at SS / TT / FF, and 6.69% by none | `hold_buffers`, `release_11`, 3af9f78 |
+| SLVT share | at most 32% of cells | 5.88% (6,150 of 104,655) | `vt_share`, `release_11`, 3af9f78 |
+| Static IR drop | within 2% per rail | 0.83% (5.80 mV at 0.70 V, the worse rail); an estimate (typical-only macro views) | sign-off `ir`, `release_11`, 3af9f78 |
+| Power, workload at TT | reported, no limit | 153.8 mW, an estimate (typical-only macro views) | sign-off `power`, `release_11`, 3af9f78 |
+| Gate-level simulation | every run from three random starts and all ones | 24 of 24 runs pass on the synthesized and final netlists | sign-off `gatesim`, `release_11`, 3af9f78 |
+| Scan shift through every chain | every chain | 16 chains of 1,172 to 1,173 (18,756 flops, 2 lockup latches), no failing chain | `scan_shift_sim`, `release_11`, 3af9f78 |
+| Mutants caught | 85% over all modules, 70% in control logic | 90%; control logic 95%; the survivors and their reasons are in `tb/mutant_survivors` | sign-off `mutants`, `release_11`, 3af9f78 |
+| Coverage | 90% of lines and branches | 99.1% lines, 97.4% branches | sign-off `coverage`, `release_11`, 3af9f78 |
 
 ## Building and testing
 
@@ -215,7 +241,7 @@ floorplan check. Other targets:
 | `make signoff` | the flow to GDS, the whole sign-off run and the project's own scripts |
 
 `build/` may be a link to a folder elsewhere; every result is rebuilt from the committed files. Open misses of the
-project's own scripts stand in `signoff/pending` with their figures: on `release_10`, core_clk's skew at SS.
+project's own scripts stand in `signoff/pending` with their figures; on `release_11` there are none.
 
 ## Documents
 
