@@ -506,6 +506,44 @@ proc try_slow_register {inst_name} {
   }
   return 1
 }
+# Each swappable cell on a list of hold paths one flavour slower, then each
+# path's launching register; returns the kept swaps as {cell master} pairs
+# and the number of cells tried
+proc slow_hold_paths {paths} {
+  set chosen [dict create]
+  set launchers [dict create]
+  foreach path $paths {
+    set start_cells [get_cells -quiet -of_objects [get_property $path startpoint]]
+    if {[llength $start_cells] == 1} {
+      dict set launchers [get_full_name $start_cells] 1
+    }
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set cells [get_cells -quiet -of_objects $pin]
+      if {[llength $cells] == 1 && [get_property $pin direction] eq "output"} {
+        set inst_name [get_full_name $cells]
+        if {[swappable_cell $inst_name]} {
+          dict set chosen $inst_name 1
+        }
+      }
+    }
+  }
+  set swaps {}
+  foreach inst_name [dict keys $chosen] {
+    set master [get_property [get_cells $inst_name] ref_name]
+    if {[try_slow $inst_name]} {
+      lappend swaps [list $inst_name $master]
+    }
+  }
+  foreach inst_name [dict keys $launchers] {
+    set master [get_property [get_cells $inst_name] ref_name]
+    if {[try_slow_register $inst_name]} {
+      lappend swaps [list $inst_name $master]
+    }
+  }
+  return [list $swaps [expr {[dict size $chosen] + [dict size $launchers]}]]
+}
+
 set hold_target 10
 
 # The buffer above the early macro clock buffers
@@ -592,19 +630,18 @@ proc load_input_slew {cell} {
   return $worst
 }
 
-# The worst slew at TT over a list of clock pins
+# The worst slew at TT over a list of clock pins, as the clock-pin slew step
+# reads it
 proc clock_pins_typ_slew {pins} {
-  set scenes [sta::find_scenes typ]
-  set worst 0.0
+  set names [dict create]
   foreach pin $pins {
-    foreach vertex [$pin vertices] {
-      foreach rf {rise fall} {
-        set text [$vertex slew_scenes_string $rf $scenes max 0 3]
-        if {![string is double -strict $text]} {
-          error "macro_clock_parent_vt: slew of [get_full_name $pin] reads '$text'"
-        }
-        set worst [expr {max($worst, $text)}]
-      }
+    dict set names [get_full_name $pin] 1
+  }
+  set worst 0.0
+  foreach pair [clock_pin_slew_over typ 0] {
+    lassign $pair name slew
+    if {[dict exists $names $name]} {
+      set worst [expr {max($worst, $slew)}]
     }
   }
   return $worst
@@ -619,46 +656,19 @@ proc repair_hold_at {pins hold_floor} {
   }
   set undo {}
   for {set round 1} {$round <= 3} {incr round} {
-    set chosen [dict create]
-    set launchers [dict create]
     # the design's hold paths under the floor, found as the hold pass finds
     # them, that end at one of the pins
+    set paths {}
     foreach path [find_timing_paths -path_delay min -slack_max $hold_floor \
                     -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack] {
-      if {![dict exists $names [get_full_name [get_property $path endpoint]]]} {
-        continue
-      }
-      set start_cells [get_cells -quiet -of_objects [get_property $path startpoint]]
-      if {[llength $start_cells] == 1} {
-        dict set launchers [get_full_name $start_cells] 1
-      }
-      foreach point [get_property $path points] {
-        set point_pin [get_property $point pin]
-        set cells [get_cells -quiet -of_objects $point_pin]
-        if {[llength $cells] == 1 && [get_property $point_pin direction] eq "output"} {
-          set inst_name [get_full_name $cells]
-          if {[swappable_cell $inst_name]} {
-            dict set chosen $inst_name 1
-          }
-        }
+      if {[dict exists $names [get_full_name [get_property $path endpoint]]]} {
+        lappend paths $path
       }
     }
-    set done 0
-    foreach inst_name [dict keys $chosen] {
-      set master [get_property [get_cells $inst_name] ref_name]
-      if {[try_slow $inst_name]} {
-        lappend undo [list $inst_name $master]
-        incr done
-      }
-    }
-    foreach inst_name [dict keys $launchers] {
-      set master [get_property [get_cells $inst_name] ref_name]
-      if {[try_slow_register $inst_name]} {
-        lappend undo [list $inst_name $master]
-        incr done
-      }
-    }
-    if {!$done} {
+    lassign [slow_hold_paths $paths] swaps
+    unset paths
+    lappend undo {*}$swaps
+    if {![llength $swaps]} {
       break
     }
   }
@@ -790,40 +800,12 @@ for {set round 1} {$round <= 10} {incr round} {
   }
   set worst [get_property [lindex $paths 0] slack]
   set path_count [llength $paths]
-  set chosen [dict create]
-  set launchers [dict create]
-  foreach path $paths {
-    set start [get_property $path startpoint]
-    set start_cells [get_cells -quiet -of_objects $start]
-    if {[llength $start_cells] == 1} {
-      dict set launchers [get_full_name $start_cells] 1
-    }
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      set cells [get_cells -quiet -of_objects $pin]
-      if {[llength $cells] == 1 && [get_property $pin direction] eq "output"} {
-        set inst_name [get_full_name $cells]
-        if {[swappable_cell $inst_name]} {
-          dict set chosen $inst_name 1
-        }
-      }
-    }
-  }
+  lassign [slow_hold_paths $paths] swaps candidates
   unset paths
-  set done 0
-  foreach inst_name [dict keys $chosen] {
-    if {[try_slow $inst_name]} {
-      incr done
-    }
-  }
-  foreach inst_name [dict keys $launchers] {
-    if {[try_slow_register $inst_name]} {
-      incr done
-    }
-  }
+  set done [llength $swaps]
   incr slowed $done
   utl::info FLW 96 [format "eco_vt: hold round %d, %d paths under %+.1f ps, worst %+.2f ps, %d of %d cells slowed" \
-    $round $path_count $hold_target $worst $done [expr {[dict size $chosen] + [dict size $launchers]}]]
+    $round $path_count $hold_target $worst $done $candidates]
   if {$done == 0} {
     break
   }

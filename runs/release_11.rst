@@ -187,6 +187,19 @@ On the sign-off run's parasitics (clock-tree report and sign-off figures):
      - 153.8
      - 153.8
 
+Shared hold repair
+------------------
+
+After the record, the step's hold repair was shared between the hold pass
+and the new step, and the new step reads clock-pin slew through the
+clock-pin slew step's procedure. The stage ran again with that text in the
+same build folder on the same input (11 minutes): the same FLW lines and
+slack reports (169 lines), and the same cell for each of the 259,629
+instances of its database (``runs/release_11/refactor_check.txt``, script
+``masters.tcl``; on release_10's database against release_11's the same
+comparison shows 113 instances changed). Finish and sign-off were not run
+again on it.
+
 What was not run or is still open
 ---------------------------------
 

@@ -88,7 +88,9 @@ typical-only macro views with their delays and checks derated by 10%; clock-pin 
 drop (0.83%), power (153.8 mW, an estimate), gate-level simulation and every function check pass. Nothing is open in
 `signoff/pending`. The commit that records the release carries the tag `v1.2` where tags were fetched. A fresh clone
 of that commit rebuilds release 1.2 from synthesis with the command below; that whole rebuild was not run for this
-release, whose stages before the threshold-voltage step are release_10's as said above.
+release, whose stages before the threshold-voltage step are release_10's as said above. Later commits share the step's
+hold repair between its hold pass and its new step; the step run again with that text on release_11's input gave the
+same log lines and the same cell for each of the 259,629 instances (`runs/release_11/refactor_check.txt`).
 
     make signoff SIGNOFF_FLAGS=--record NUM_CORES=8 SIGNOFF_CORES=12
 
@@ -103,7 +105,9 @@ ECO's extraction, where it belongs before it (in the trunk stage), so that the E
 nets; the slew touch-up routes every net again (76.5 minutes at 12 threads, 44.9 GB in release_10), since an
 incremental route stopped at scan-enable pins without access points; the touch-up repeats about 60 lines of the
 electrical stage (net signatures, cell locking, global and detailed routing; the `duplicates` tool lists them), left
-unshared until a run can check a shared form; and in release_11 the threshold-voltage step's report read the
+unshared until a run can check a shared form; the threshold-voltage step's new step walks the clock tree below a buffer
+as the balancing's tree walk does and steps its buffer as the macro step does (two more pairs that the tool lists),
+since sharing the walk would change the ECO's script and its stamp; and in release_11 the threshold-voltage step's report read the
 design's worst setup slack as -4289.64 ps right after its new step, between readings of +4.70 ps before the setup
 pass and +11.43 ps after the hold pass, for a cause not found (the sign-off run times the result on its own). The
 sign-off report also records `clock_skew_ns` as 84.5 ps (as in release_10), a figure that none of the command's checks
