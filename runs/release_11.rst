@@ -78,8 +78,14 @@ Right after the new step the step's report read the design's worst setup
 slack as -4289.64 ps, between +4.70 ps at the setup pass's path search
 before it and +11.43 ps in the report after the hold pass, which only slows
 cells and so cannot have raised a setup miss. The reading came in both forms
-of the step, with hold searches filtered to one pin and without, and its
-cause was not found; the sign-off run below times the result on its own.
+of the step, with hold searches filtered to one pin and without. A probe
+after the record (the step's script cut after the new step, with
+``probe_transient_tail.tcl`` appended; ``probe_transient.txt``) read the
+same -4289.64 ps from the timer's worst-slack figure before and after a path
+search over every path group, whose worst path had +11.43 ps (core_clk;
+the other groups +68.04 ps and more), so the figure matches no path that the
+search reports. Its cause was not found; the sign-off run below times the
+result on its own.
 
 Sign-off
 --------
@@ -208,7 +214,8 @@ What was not run or is still open
   content of 3af9f78's but for the electrical stage's comment (84e8ae1). A
   fresh clone's ``make signoff`` would run every stage again and was not run
   for this record.
-- The -4289.64 ps setup reading above is not explained.
+- The -4289.64 ps setup reading above matches no reported path and is not
+  explained.
 - The sign-off report records ``clock_skew_ns`` 84.5 ps (as in release_10),
   a figure that no check of the command judges and whose reading over the
   registers the project's clock-tree report does not reproduce (67.6 ps over

@@ -109,7 +109,9 @@ unshared until a run can check a shared form; the threshold-voltage step's new s
 as the balancing's tree walk does and steps its buffer as the macro step does (two more pairs that the tool lists),
 since sharing the walk would change the ECO's script and its stamp; and in release_11 the threshold-voltage step's report read the
 design's worst setup slack as -4289.64 ps right after its new step, between readings of +4.70 ps before the setup
-pass and +11.43 ps after the hold pass, for a cause not found (the sign-off run times the result on its own). The
+pass and +11.43 ps after the hold pass; a probe at that point found +11.43 ps at worst in a path search over every
+path group while the timer's worst-slack figure still read -4289.64 ps (`runs/release_11/probe_transient.txt`), so
+the figure matches no reported path, for a cause not found (the sign-off run times the result on its own). The
 sign-off report also records `clock_skew_ns` as 84.5 ps (as in release_10), a figure that none of the command's checks
 judges and that the project's clock-tree report does not reproduce over the registers (67.6 ps at SS); the
 difference is not explained.
