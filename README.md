@@ -69,7 +69,8 @@ clock-tree report (81.9 ps against 80), bound by two write FIFO register files' 
 could not make later without macro hold under the step's 10 ps floor; the step now gives the tree buffer above them
 the slower flavours as well, with the hold paths under it repaired by the hold pass's own swaps (78 registers and 35
 buffers one flavour slower), and keeps that only where sinks, slews, setup and hold under the buffer hold their terms.
-On that build:
+The repairs went into this new layout of the whole flow, not into an ECO on release 1.1's database, so there is no ECO
+script or metal patch on that database to keep. On that build:
 
 - the sign-off command gave **SIGNOFF PASS** (28 checks passed; not applicable: frozen, antenna, rebuilt, levels,
   faults, record; `runs/release_11/signoff_lines.txt`), and the release run, `signoff run signoff/tailwind_rve.toml
